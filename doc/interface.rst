@@ -1,0 +1,463 @@
+Eggshell-CPR interface
+======================
+
+This page specifies what is seen at the ports and registers of
+``eggshell_cpr``. The arithmetic of the datapath, which fixes every output
+bit, is in the plan (*Eggshell-CPR plan*, section Datapath arithmetic).
+A testbench can be written from these two pages and the reference model.
+
+Ports
+-----
+
+Every output is driven from a register and every input goes straight into
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 14 8 42
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - south
+     - core clock, 1.1 GHz
+   * - ``core_rst_n``
+     - in
+     - async
+     - south
+     - core domain reset, active low
+   * - ``lane<k>_rclk`` (k = 0..3)
+     - in
+     -
+     - west
+     - recovered clock of lane k, 366.7 MHz nominal, +/-200 ppm
+   * - ``lane<k>_rst_n``
+     - in
+     - async
+     - west
+     - lane k reset, active low
+   * - ``lane<k>_rx_data[65:0]``
+     - in
+     - ``lane<k>_rclk``
+     - west
+     - one 66-bit block per cycle while valid
+   * - ``lane<k>_rx_valid``
+     - in
+     - ``lane<k>_rclk``
+     - west
+     - the PHY has block lock and this cycle carries a block
+   * - ``ctrl_in_data[31:0]``, ``ctrl_in_valid``, ``ctrl_in_last``
+     - in
+     - ``core_clk``
+     - north
+     - control request stream
+   * - ``ctrl_in_ready``
+     - out
+     - ``core_clk``
+     - north
+     - request word is taken when valid and ready are both high
+   * - ``ctrl_out_data[31:0]``, ``ctrl_out_valid``, ``ctrl_out_last``
+     - out
+     - ``core_clk``
+     - north
+     - control response stream
+   * - ``ctrl_out_ready``
+     - in
+     - ``core_clk``
+     - north
+     - response word is taken when valid and ready are both high
+   * - ``sym_out_data[95:0]``
+     - out
+     - ``core_clk``
+     - east
+     - four decided symbols
+   * - ``sym_out_valid``
+     - out
+     - ``core_clk``
+     - east
+     - ``sym_out_data`` holds a new group this cycle
+   * - ``sym_out_start``
+     - out
+     - ``core_clk``
+     - east
+     - this group is the first after a marker row
+   * - ``scan_clk``
+     - in
+     -
+     - south
+     - scan shift clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - static
+     - south
+     - 1 for every scan test, 0 in functional use
+   * - ``scan_en``
+     - in
+     - ``scan_clk``
+     - south
+     - 1 while the chains shift
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - ``scan_clk``
+     - south
+     - 16 scan chains
+
+The output stream has no back-pressure. The FEC decoder must take a group
+in every cycle where ``sym_out_valid`` is high.
+
+Lane blocks
+-----------
+
+Bits [1:0] of a block are the sync header. A data block has header
+``01``. A control block has header ``10`` and its type in bits [9:2]. Any
+other header, or a control type other than the two below, is a block
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Bits
+     - Content
+   * - data
+     - [61:2]
+     - three symbols, symbol j in [20j+21:20j+2], I in its low 10 bits and
+       Q in its high 10 bits, both two's complement
+   * - data
+     - [65:62]
+     - row count modulo 16
+   * - idle
+     - [9:2]
+     - 0x1E; the other bits are not read
+   * - marker
+     - [9:2]
+     - 0x4B
+   * - marker
+     - [17:10]
+     - lane number, which must equal k on lane k or the block is a block
+       error
+   * - marker
+     - [25:18]
+     - marker count, not read
+   * - marker
+     - [65:62]
+     - row count modulo 16
+
+Bits [65:2] of a data block are scrambled by the self-synchronous scrambler
+x^58 + x^39 + 1. Bit i of the payload (block bit i+2) is received as
+``s[i] = d[i] ^ s[i-39] ^ s[i-58]``, where ``s`` counts back through the
+scrambled payload bits of earlier data blocks on the same lane. Control
+blocks are sent in clear and do not advance the descrambler. Payload bits
+58 to 63 depend only on their own block, so the row count of a data block
+can be read before its history is known.
+
+Rows and row counts
+~~~~~~~~~~~~~~~~~~~
+
+The RF die stripes rows of 12 consecutive symbols over the lanes: lane k
+carries symbols 3k to 3k+2 of every row. A marker row, one marker block on
+every lane, follows every 4,095 data rows. Idles are inserted by each lane
+on its own and are never part of a row.
+
+Data and marker blocks both count as rows: each carries the row count of
+the lane, which advances by one (modulo 16) from one row to the next.
+Idles carry no count.
+
+The lane receiver compares the count of each good row block with the last
+good one, r. A block error and a cycle with ``lane<k>_rx_valid`` low are
+both *missing blocks*. When the next good row block arrives with count c
+after g missing blocks, m = (c - r - 1) mod 16 rows were lost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - m = 0
+     - the missing blocks were idles and are dropped
+   * - 1 <= m <= g and m <= 8
+     - m erased rows are written in place of the lost ones, then the new
+       block
+   * - m > g, m > 8 or g > 8 without a good block
+     - the lane has slipped: a slip entry is written, then the new block
+
+An erased row has zero symbols and the type *erased*. The missing blocks
+g are counted from the last good row block, so a good idle between them
+does not restart the count. When m >= 1, the descrambler history of the
+new block is unknown, because a lost row may have been a data block or a
+marker, so the new block, if it is a data block, is written as an erased
+row too. Its scrambled payload then serves as history for the next one.
+
+The elastic buffer entry holds the 60 symbol bits, a two-bit type (0 data,
+1 erased, 2 marker, 3 slip) and the row count modulo 4.
+
+Deskew
+~~~~~~
+
+After reset and after any loss of alignment the deskew is unaligned. It
+drops entries from each lane until the head of that lane's buffer is a
+marker entry, and once all four heads are markers it reads the marker row
+and becomes aligned. While aligned it reads one entry from every lane
+together, whenever all four buffers hold an entry.
+
+A row read while aligned is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Result
+   * - all data or erased, with equal row counts
+     - a data row to the gearbox; symbols of erased entries are erased
+   * - at least one marker, the rest markers or erased, equal row counts
+     - a marker row: consumed, and the next group carries the start flag
+   * - a slip entry on any lane, unequal counts, or markers mixed with data
+     - alignment is lost; the row is dropped and the realignment counter
+       advances
+
+Symbol output
+-------------
+
+A valid cycle carries one group of four symbols, symbol j in
+``sym_out_data[24j+23:24j]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [5:0]
+     - label: [1:0] the differentially decoded quadrant, [5:2] the point
+       within the quadrant (QPSK uses [1:0], 16-QAM [3:0], 64-QAM [5:0],
+       unused bits are 0)
+   * - [14:6]
+     - derotated soft I, 9-bit two's complement
+   * - [23:15]
+     - derotated soft Q, 9-bit two's complement
+
+An erased symbol comes out with all 24 bits zero. ``sym_out_start`` is high
+on the first group after every marker row. Groups leave in order, with no
+loss or repeat. Group m appears on the output in the cycle after group m + 22 enters
+the datapath, because the datapath advances only with new groups
+(*Eggshell-CPR plan*, section Groups and stall). In a continuous link this
+is invisible.
+
+Control streams
+---------------
+
+A request is a packet of 32-bit words, its last word marked by
+``ctrl_in_last``. The first word is the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - [31:28]
+     - opcode: 1 read, 2 write
+   * - [27:20]
+     - tag, returned in the response
+   * - [19:8]
+     - not read
+   * - [7:0]
+     - register address
+
+A read is the header alone. A write is the header and one data word. Each
+request gets one response packet, in request order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Response word
+     - Content
+   * - 0
+     - [31:28] opcode + 8, [27:20] tag, [19:16] status, [15:0] zero
+   * - 1 (read with status 0 only)
+     - register value
+
+``ctrl_out_last`` marks the last word of each response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - no register at this address; nothing is changed
+   * - 2
+     - wrong length (a write without data, or more words than the
+       opcode takes); the words up to ``ctrl_in_last`` are consumed and
+       nothing is changed
+   * - 3
+     - unknown opcode; the packet is consumed and nothing is changed
+   * - 4
+     - write to a read-only register; nothing is changed
+
+Where several statuses apply, the first of 3, 2, 1, 4 is given. The
+response to an unknown opcode carries opcode field 8 + the received opcode,
+modulo 16.
+
+One packet is served at a time. ``ctrl_in_ready`` falls in the cycle after
+the last word of a request is taken and rises again once the whole
+response has been taken, so a stalled response stream holds off the next
+request without losing or reordering anything.
+
+Registers
+---------
+
+Word addresses. Reads of signed fields are sign-extended to 32 bits;
+writes take the low bits of the field and ignore the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - RO
+     - 0x45435052
+     - block identifier
+   * - 0x01
+     - CONFIG
+     - RO
+     - TEST_PHASES
+     - [7:0] number of coarse test phases, [15:8] loop delay in groups (28)
+   * - 0x02
+     - CONTROL
+     - RW
+     - 0x12
+     - [1:0] modulation (0 QPSK, 1 16-QAM, 2 and 3 64-QAM), [4] adaptation
+       enable
+   * - 0x03
+     - LMS_STEP
+     - RW
+     - 0x0A08
+     - [3:0] DC step shift ``sd``, [11:8] gain and cross step shift ``sg``
+   * - 0x04
+     - COEF_DC_I
+     - RW
+     - 0
+     - [15:0] signed DC accumulator of I
+   * - 0x05
+     - COEF_DC_Q
+     - RW
+     - 0
+     - [15:0] signed DC accumulator of Q
+   * - 0x06
+     - COEF_GAIN
+     - RW
+     - 0x10000
+     - [17:0] signed gain accumulator of Q
+   * - 0x07
+     - COEF_CROSS
+     - RW
+     - 0
+     - [17:0] signed cross-term accumulator
+   * - 0x08
+     - STATUS
+     - RO
+     -
+     - [3:0] lane k out of reset as seen by the core, [4] deskew aligned
+   * - 0x09
+     - PHASE
+     - RO
+     - 0
+     - [11:0] the last unwrapped phase estimate, binary angle
+   * - 0x10 + k
+     - ERASED_COUNT_k
+     - RC
+     - 0
+     - [15:0] erased entries read from lane k while aligned
+   * - 0x14 + k
+     - SLIP_COUNT_k
+     - RC
+     - 0
+     - [15:0] slip entries read from lane k
+   * - 0x18
+     - REALIGN_COUNT
+     - RC
+     - 0
+     - [15:0] losses of alignment
+   * - 0x19
+     - MARKER_COUNT
+     - RC
+     - 0
+     - [15:0] marker rows consumed
+   * - 0x1A
+     - GROUP_COUNT
+     - RC
+     - 0
+     - [15:0] groups sent on the symbol output
+
+RC counters saturate at 0xFFFF and are cleared by a write of any value.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- A write to a coefficient in the cycle where the corrector update would
+  change it: the written value is kept and that update is lost for that
+  coefficient.
+- A read of a counter in a cycle where it counts: the value before that
+  cycle's increment is returned.
+- A clear of a counter in a cycle where it counts: the counter reads 0
+  afterwards, and that increment is lost.
+- A request while the response stream is stalled: it waits, as above.
+- A change of CONTROL or LMS_STEP while groups flow takes effect from the
+  next group that reaches the unit concerned; which group that is depends
+  on the bubbles, so the bench changes them with the datapath idle.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through its own
+synchronizer. It must be held low for at least eight cycles of its own
+clock and of ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - every core register to its reset value, counters to zero, the
+       datapath empty, the deskew unaligned; both sides of all four elastic
+       buffers are held empty, so lane traffic is dropped. ``ctrl_in_ready``,
+       ``ctrl_out_valid`` and ``sym_out_valid`` are low until the core
+       domain has left reset. After release, output restarts at the next
+       marker row.
+   * - ``lane<k>_rst_n``
+     - lane k's receiver and both sides of its elastic buffer are held
+       empty; the deskew loses alignment (REALIGN_COUNT advances if it was
+       aligned) and the output stops. Registers, coefficients and counters
+       keep their values, and the groups inside the datapath stay there and
+       leave in order once new groups arrive. After release, output
+       restarts at the next marker row.
+
+A lane's write side starts only once the core side has left reset, and the
+read side of a buffer uses its lane only once the write side has left
+reset. The reset state of the other domain is passed through a
+synchronizer and two further flops, so it asserts and releases on the
+receiving clock.
+
+Scan
+----
+
+``scan_mode`` is 1 for every scan test. While ``scan_en`` is high, every
+register is clocked by ``scan_clk`` and the chains shift, ``scan_in[c]`` to
+``scan_out[c]``, and every reset synchronizer is bypassed so that the
+reset pins act directly. When ``scan_en`` falls with ``scan_clk`` held low,
+each functional clock gives exactly two pulses to its registers, and the
+chains are unloaded after ``scan_en`` rises again. The test sequence and
+chain lengths are in the plan, section Test.
