@@ -1,0 +1,24 @@
+// Simulation model of the kit's 32x46 single-port macro
+// The kit's own model ORs a write into the old word and drives X after any
+// cycle with ce_in low. This one writes the word as given and holds rd_out.
+module fakeram_32x46 (
+  output logic [45:0] rd_out,
+  input  logic [4:0]  addr_in,
+  input  logic        we_in,
+  input  logic [45:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [45:0] memory [32];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      else
+        rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
