@@ -336,7 +336,7 @@ def write_readme(folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
-    parser.add_argument("--test-phases", type=int, default=8)
+    parser.add_argument("--test-phases", type=int, default=9)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
 

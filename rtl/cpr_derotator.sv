@@ -50,9 +50,11 @@ module cpr_derotator (
     longint angle_squared;
     longint term;
     longint sum;
+    int     entry;
     table_bits = '0;
     for (int r = 0; r < 256; r++) begin
-      angle         = (longint'(reverse ? 256 - r : r) * 64'sd3454217652358) >>> 19;
+      entry         = reverse ? 256 - r : r;
+      angle         = (longint'(entry) * 64'sd3454217652358) >>> 19;
       angle_squared = (angle * angle) >>> 30;
       term          = angle;
       sum           = angle;

@@ -1,6 +1,6 @@
 // Eggshell-CPR top: clock switches, resets, lane front end, datapath and control.
 module eggshell_cpr #(
-  parameter int TEST_PHASES = 8
+  parameter int TEST_PHASES = 9
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
