@@ -8,6 +8,7 @@ module eggshell_cpr_tb;
   localparam int GroupsMax = 65536;
   localparam int ListMax = 256;
   localparam int MetaWords = 32;
+  localparam int PacketMax = 8;
   localparam logic [65:0] IdleBlock = 66'h7A;
   localparam longint NominalLaneFs = 2727000;
 
@@ -30,6 +31,13 @@ module eggshell_cpr_tb;
   localparam logic [7:0] RegRealignCount = 8'h18;
   localparam logic [7:0] RegMarkerCount = 8'h19;
   localparam logic [7:0] RegGroupCount = 8'h1A;
+
+  // Registers that a core reset sets, the first one read with a request held through the reset
+  localparam int ResetCount = 10;
+  localparam logic [7:0] ResetAddresses [ResetCount] = '{
+    RegGroupCount, RegMarkerCount, RegRealignCount, RegPhase, RegControl, RegLmsStep, RegDcI, RegDcQ, RegGain, RegCross};
+  localparam logic [31:0] ResetValues [ResetCount] = '{
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h12, 32'h0A08, 32'h0, 32'h0, 32'h10000, 32'h0};
 
   localparam logic [3:0] OpRead = 4'd1;
   localparam logic [3:0] OpWrite = 4'd2;
@@ -442,8 +450,6 @@ module eggshell_cpr_tb;
     return header;
   endfunction
 
-  localparam int PacketMax = 8;
-
   function automatic void submit(logic [31:0] words [PacketMax], int length, bit armed);
     for (int i = 0; i < length; i++) begin
       if (armed) armed_words.push_back({i == length - 1, words[i]});
@@ -548,13 +554,7 @@ module eggshell_cpr_tb;
     // Reset values
     expect_register(RegId, 32'h45435052, "after reset");
     expect_register(RegConfig, {16'h0, 8'd28, 8'(test_phases)}, "after reset");
-    expect_register(RegControl, 32'h12, "after reset");
-    expect_register(RegLmsStep, 32'h0A08, "after reset");
-    expect_register(RegDcI, 32'h0, "after reset");
-    expect_register(RegDcQ, 32'h0, "after reset");
-    expect_register(RegGain, 32'h10000, "after reset");
-    expect_register(RegCross, 32'h0, "after reset");
-    expect_register(RegPhase, 32'h0, "after reset");
+    for (int j = 0; j < ResetCount; j++) expect_register(ResetAddresses[j], ResetValues[j], "after reset");
     for (int address = RegErasedCount; address <= RegGroupCount; address++) expect_register(8'(address), 32'h0, "after reset");
     expect_register(RegStatus, 32'h0F, "with every lane out of reset and no marker yet");
 
@@ -733,40 +733,17 @@ module eggshell_cpr_tb;
         core_reset_request_hold = hold;
         core_reset_request = 1'b1;
         wait (core_in_reset && core_reset_midrun);
-        arm_read(RegGroupCount);
-        arm_read(RegMarkerCount);
+        for (int j = 0; j < ResetCount; j++) arm_read(ResetAddresses[j]);
         arm_read(RegStatus);
-        arm_read(RegRealignCount);
-        arm_read(RegPhase);
-        arm_read(RegControl);
-        arm_read(RegLmsStep);
-        arm_read(RegGain);
-        arm_read(RegCross);
-        arm_read(RegDcI);
-        arm_read(RegDcQ);
         wait (!core_in_reset);
-        receive("GROUP_COUNT read held through the core reset", 0, value);
-        if (value !== 0) fail($sformatf("GROUP_COUNT after core reset read %h", value));
-        receive("MARKER_COUNT read after the core reset", 0, value);
-        if (value !== 0) fail($sformatf("MARKER_COUNT after core reset read %h", value));
+        for (int j = 0; j < ResetCount; j++) begin
+          receive($sformatf("read of 0x%02h after the core reset", ResetAddresses[j]), 0, value);
+          if (value !== ResetValues[j])
+            fail($sformatf("register 0x%02h after the core reset read %h, expected %h", ResetAddresses[j], value,
+                           ResetValues[j]));
+        end
         receive("STATUS read after the core reset", 0, value);
         if (value[4] !== 1'b0) fail($sformatf("STATUS after core reset read %h, deskew aligned", value));
-        receive("REALIGN_COUNT read after the core reset", 0, value);
-        if (value !== 0) fail($sformatf("REALIGN_COUNT after core reset read %h", value));
-        receive("PHASE read after the core reset", 0, value);
-        if (value !== 0) fail($sformatf("PHASE after core reset read %h", value));
-        receive("CONTROL read after the core reset", 0, value);
-        if (value !== 32'h12) fail($sformatf("CONTROL after core reset read %h", value));
-        receive("LMS_STEP read after the core reset", 0, value);
-        if (value !== 32'h0A08) fail($sformatf("LMS_STEP after core reset read %h", value));
-        receive("COEF_GAIN read after the core reset", 0, value);
-        if (value !== 32'h10000) fail($sformatf("COEF_GAIN after core reset read %h", value));
-        receive("COEF_CROSS read after the core reset", 0, value);
-        if (value !== 0) fail($sformatf("COEF_CROSS after core reset read %h", value));
-        receive("COEF_DC_I read after the core reset", 0, value);
-        if (value !== 0) fail($sformatf("COEF_DC_I after core reset read %h", value));
-        receive("COEF_DC_Q read after the core reset", 0, value);
-        if (value !== 0) fail($sformatf("COEF_DC_Q after core reset read %h", value));
       end else begin
         fail($sformatf("event %0d has unknown kind %0d", i, kind));
       end
