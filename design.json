@@ -53,7 +53,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -104,12 +104,16 @@
       "+test=qpsk",
       "+test=qam16",
       "+test=qam64",
-      "+test=impairments"
+      "+test=impairments",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/datapath.py",
-  "macros": ["fakeregfile_64x64", "fakeram_32x46"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.tcl",

@@ -57,13 +57,19 @@ def reset_core():
 
 
 def reset_lane():
-    # Each lane in turn stops shortly before a marker row and is reset while the others go on.
+    # Each lane in turn stops and is reset while the others go on. Lanes 0 and 2 stop
+    # shortly before a marker row. Lanes 1 and 3 stop 30 rows after one, while their
+    # buffers still hold the marker entry, and the output restarts a marker period later.
     setup = [(0x02, 0x11), (0x03, 0x0B09)]
     builder = LinkBuilder(source_for(setup, 14, phase=0.3, **dict(MILD, noise=4.0)), 14,
                           first_count=14, skew=(2, 0, 1, 3))
     for lane in range(LANES):
-        marker = 4096 * (lane + 1)
-        last = marker - 100
+        if lane % 2:
+            last = 4096 * lane + 30
+            marker = 4096 * (lane + 1)
+        else:
+            marker = 4096 * (lane + 1)
+            last = marker - 100
         builder.send_until(last + 1)
         trigger = max(builder.row_line[other][last] for other in range(LANES)) + DRAIN_LINES + 1
         builder.reset("lane", trigger, LANE_RESET_LINES, lane)
@@ -114,6 +120,15 @@ def errors():
     builder.drop_blocks(3, 8192, 1)
     builder.marker_lane_error(2, 8192, 1)
 
+    # gaps of exactly eight rows on the other lanes
+    for lane, row in ((3, 5200), (0, 5300), (1, 5400)):
+        builder.drop_row_span(lane, builder.unbroken_rows(lane, row, 8), 8)
+
+    # slips just before the second marker row: nine missing blocks on lane 3, and
+    # on lane 2 a count jump with no missing block, so the marker waits behind the slip
+    builder.drop_before(3, 4096, 9)
+    builder.idles_for_rows(2, 4093, 3)
+
     # slip of a multiple of four rows, not realigned
     builder.drop_row_span(0, 8260, 12)
     return builder, setup
@@ -145,10 +160,14 @@ def qpsk():
 
 
 def qam16():
+    # Four rows lost on every lane near the end, and the one after them erased too, so
+    # that PHASE at the end comes from a window of erased groups, where every sum is 0.
     setup = [(0x02, 0x11)]
     builder = LinkBuilder(source_for(setup, 18, noise=4.0, phase=-0.7, walk=0.0015, gain=0.985, cross=0.012,
                                      dc_i=2.0, dc_q=1.0), 18, first_count=0)
     builder.send_rows(600)
+    for lane in range(LANES):
+        builder.drop_row_span(lane, builder.next_row - 9, 4)
     return builder, setup
 
 
@@ -171,6 +190,17 @@ def impairments():
     return builder, setup
 
 
+def scan():
+    # Every lane misses eight rows, and the scan capture's two pulses take the last two
+    # missing blocks. With any other number of pulses the gap becomes a slip.
+    setup = [(0x02, 0x10), (0x03, 0x0B09)]
+    builder = LinkBuilder(source_for(setup, 21, noise=6.0, phase=0.7, walk=0.001, gain=1.01, cross=0.01,
+                                     dc_i=1.0, dc_q=-2.0), 21, first_count=4)
+    builder.send_rows(450)
+    builder.capture_gap(200)
+    return builder, setup
+
+
 CASES = {
     "workload": workload,
     "skew_ppm": skew_ppm,
@@ -182,6 +212,7 @@ CASES = {
     "qam16": qam16,
     "qam64": qam64,
     "impairments": impairments,
+    "scan": scan,
 }
 
 
@@ -272,7 +303,8 @@ def write_case(folder, name, test_phases):
     if any(event["kind"] == "core" for event in events) and setup:
         raise ValueError(f"{name}: writes would be lost at the core reset")
 
-    link = Link(test_phases, setup).run(builder.lines, events)
+    resets = [event for event in events if event["kind"] != "scan"]
+    link = Link(test_phases, setup).run(builder.lines, resets)
     words = link.output()
     before_reset = len(link.words) if len(link.segments) > 1 else 0
     registers = link.registers()
@@ -287,7 +319,7 @@ def write_case(folder, name, test_phases):
     write_lines(os.path.join(path, "expected.hex"), ((start << 96) | word for start, word in words), 25)
     write_lines(os.path.join(path, "setup.hex"), ((address << 32) | (value & 0xFFFFFFFF) for address, value in setup), 10)
     write_lines(os.path.join(path, "checks.hex"), ((address << 32) | value for address, value in checks), 10)
-    kinds = {"core": 1, "lane": 2}
+    kinds = {"core": 1, "lane": 2, "scan": 3}
     write_lines(os.path.join(path, "events.hex"),
                 ((kinds[e["kind"]] << 68) | (e["lane"] << 64) | (e["line"] << 32) | e["hold"] for e in events), 18)
     write_lines(os.path.join(path, "breaks.hex"), break_list, 8)
@@ -328,7 +360,7 @@ def write_readme(folder):
             "- ``expected.hex``: one {start, sym_out_data} per output group\n"
             "- ``setup.hex``: control writes before traffic\n"
             "- ``checks.hex``: register values read after traffic\n"
-            "- ``events.hex``: resets in mid-traffic\n"
+            "- ``events.hex``: resets and scan captures in mid-traffic\n"
             "- ``breaks.hex``: output groups that follow a stall in traffic\n"
             "- ``meta.hex``: line counts, lane clock periods and ``TEST_PHASES``\n")
 

@@ -283,3 +283,36 @@ class LinkBuilder:
 
     def drop_idle(self, lane, row):
         self.drop(lane, self.idle_after(lane, row), 1)
+
+    def drop_before(self, lane, row, length):
+        """rx_valid low on the lines just before a row, so that row is the first good block after them."""
+        self.drop(lane, self.row_line[lane][row] - length, length)
+
+    def unbroken_rows(self, lane, row, rows):
+        """First row from this one on whose next rows sit on consecutive lines, with no marker among them."""
+        while True:
+            span = range(row, row + rows + 1)
+            if all(r % MARKER_PERIOD and r in self.row_line[lane] for r in span):
+                if self.row_line[lane][row + rows] - self.row_line[lane][row] == rows:
+                    return row
+            row += 1
+
+    def idles_for_rows(self, lane, row, rows):
+        """Good idles in place of some rows, so the row count jumps with no missing block."""
+        for r in range(row, row + rows):
+            line = self.row_line[lane].pop(r)
+            self.lines[lane][line] = (1, idle_block(self.random.getrandbits(56)))
+            self.kinds[lane][line] = "idle"
+
+    def capture_gap(self, row, rows=8, captured=2):
+        """Missing blocks over some rows on every lane, the last few of them taken by a scan capture.
+
+        The testbench stops each lane's playback at its first captured line
+        and lets the capture pulses take those lines, so the row count on
+        resuming shows exactly rows lost over rows missing blocks.
+        """
+        for lane in range(LANES):
+            first = self.unbroken_rows(lane, row, rows)
+            line = self.row_line[lane][first]
+            self.drop(lane, line, rows)
+            self.events.append({"kind": "scan", "lane": lane, "line": line + rows - captured, "hold": captured})

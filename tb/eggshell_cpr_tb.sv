@@ -58,6 +58,9 @@ module eggshell_cpr_tb;
   logic        sym_out_valid;
   logic        sym_out_start;
   logic [15:0] scan_out;
+  logic        scan_clk = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
 
   // Case data
   string       test_name = "";
@@ -87,6 +90,13 @@ module eggshell_cpr_tb;
   wire  [65:0] lane_data [4];
   wire  [31:0] lane_driven [4];
   wire  [31:0] lane_next [4];
+
+  // Scan capture in mid-traffic
+  int          pause_line [4] = '{-1, -1, -1, -1};
+  int          capture_lines [4] = '{0, 0, 0, 0};
+  bit   [3:0]  paused = 4'h0;
+  bit          capture_pins = 1'b0;
+  bit          capture_done = 1'b0;
 
   // Results
   int          errors = 0;
@@ -148,9 +158,9 @@ module eggshell_cpr_tb;
     .sym_out_data   (sym_out_data),
     .sym_out_valid  (sym_out_valid),
     .sym_out_start  (sym_out_start),
-    .scan_clk       (1'b0),
-    .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -196,7 +206,17 @@ module eggshell_cpr_tb;
       logic [66:0] line;
       if (playback && !started) started = 1'b1;
       line = {1'b1, IdleBlock};
-      if (started) begin
+      if (started && next_line == pause_line[k]) begin
+        if (capture_done) begin
+          next_line += capture_lines[k];
+          pause_line[k] = -1;
+          paused[k] = 1'b0;
+        end else begin
+          paused[k] = 1'b1;
+          if (capture_pins) line = {1'b0, 66'h0};
+        end
+      end
+      if (started && !paused[k]) begin
         if (next_line < lane_count[k]) line = lane_lines[k * LaneLinesMax + next_line];
         driven = next_line;
         next_line++;
@@ -234,6 +254,7 @@ module eggshell_cpr_tb;
   int          responses_pending = 0;
   bit          back_pressure = 1'b0;
   bit          out_stall = 1'b0;
+  bit          scan_control = 1'b0;
   logic [15:0] lfsr = 16'hACE1;
 
   bit          core_in_reset = 1'b1;
@@ -324,7 +345,7 @@ module eggshell_cpr_tb;
   always @(negedge core_clk) begin
     logic [32:0] taken;
     cycle++;
-    if (core_in_reset) core_reset_age++;
+    if (core_in_reset && !scan_mode) core_reset_age++;
     if (core_in_reset && core_reset_age == InitialSettleCycles) judging = 1'b1;
 
     if (judging && !core_in_reset) begin
@@ -426,18 +447,19 @@ module eggshell_cpr_tb;
     out_valid_seen = (ctrl_out_valid === 1'b1);
     out_last_seen = (ctrl_out_last === 1'b1);
     out_data_seen = ctrl_out_data;
-    if (request_words.size() > 0) begin
+    // The scan task drives the request port itself during a capture
+    if (!scan_control && request_words.size() > 0) begin
       ctrl_in_valid = 1'b1;
       ctrl_in_data = request_words[0][31:0];
       ctrl_in_last = request_words[0][32];
-    end else begin
+    end else if (!scan_control) begin
       ctrl_in_valid = 1'b0;
       ctrl_in_data = '0;
       ctrl_in_last = 1'b0;
     end
-    request_driven = ctrl_in_valid;
+    request_driven = ctrl_in_valid && !scan_control;
     lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-    ctrl_out_ready = !out_stall && (!back_pressure || lfsr[0]);
+    ctrl_out_ready = !out_stall && !scan_control && (!back_pressure || lfsr[0]);
     out_ready_driven = ctrl_out_ready;
   end
 
@@ -694,7 +716,71 @@ module eggshell_cpr_tb;
     read_register(RegPhase, value);
   endtask
 
-  // Mid-run resets
+  // Scan
+  task automatic scan_clock_pulses(input int count);
+    repeat (count) begin
+      #5000 scan_clk = 1'b1;
+      #5000 scan_clk = 1'b0;
+    end
+  endtask
+
+  // Load, capture and unload with every reset pin low. Shift leaves the chains' contents in the
+  // registers, which the RTL does not model, so the functional reset that follows must clear them.
+  task automatic scan_shift();
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #20000;
+    scan_clock_pulses(16);
+    #20000;
+    scan_en = 1'b0;
+    #40000;
+    scan_en = 1'b1;
+    #20000;
+    scan_clock_pulses(16);
+    #20000;
+    scan_en = 1'b0;
+    #40000;
+    scan_mode = 1'b0;
+  endtask
+
+  // Capture in mid-traffic. The lanes stand still on idles, scan_en rises with scan_clk held low,
+  // so nothing shifts, and the lanes then show missing blocks while scan_en falls. The two pulses
+  // of each lane clock take exactly two of them, which the lane stream after the pause expects.
+  // A read request waits on the control port and must be taken by the core's pulses.
+  task automatic scan_capture();
+    logic [31:0] value;
+    wait (paused == 4'hF);
+    wait_cycles(300);
+    scan_control = 1'b1;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    wait_cycles(30);
+    ctrl_in_data = make_header(OpRead, RegId);
+    ctrl_in_last = 1'b1;
+    ctrl_in_valid = 1'b1;
+    capture_pins = 1'b1;
+    wait_cycles(30);
+    scan_en = 1'b0;
+
+    // at least eight cycles of the slowest functional clock
+    wait_cycles(60);
+    ctrl_in_valid = 1'b0;
+    ctrl_in_data = '0;
+    ctrl_in_last = 1'b0;
+    capture_pins = 1'b0;
+    wait_cycles(30);
+    packet_start_groups.push_back(groups_out);
+    packet_end_groups.push_back(groups_out);
+    responses_pending++;
+    scan_mode = 1'b0;
+    wait_cycles(1);
+    scan_control = 1'b0;
+    capture_done = 1'b1;
+    receive("read of ID taken by the capture pulses", 0, value);
+    if (value !== 32'h45435052) fail($sformatf("read taken by the capture pulses returned %h", value));
+  endtask
+
+  // Mid-run resets and captures
   task automatic run_events();
     logic [31:0] value;
     logic [31:0] realign_before;
@@ -744,6 +830,10 @@ module eggshell_cpr_tb;
         end
         receive("STATUS read after the core reset", 0, value);
         if (value[4] !== 1'b0) fail($sformatf("STATUS after core reset read %h, deskew aligned", value));
+      end else if (kind == 4'd3) begin
+        pause_line[reference] = trigger;
+        capture_lines[reference] = hold;
+        if (i + 1 == event_count || event_list[i + 1][71:68] != 4'd3) scan_capture();
       end else begin
         fail($sformatf("event %0d has unknown kind %0d", i, kind));
       end
@@ -837,6 +927,7 @@ module eggshell_cpr_tb;
     clocks_ready = 1'b1;
 
     // Initial reset
+    if (test_name == "scan") scan_shift();
     #40000;
     initial_release_request = 1'b1;
     wait (!core_in_reset);

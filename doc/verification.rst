@@ -1,0 +1,518 @@
+Eggshell-CPR verification
+=========================
+
+We check the RTL against a bit-exact reference model written in Python from
+the specification (*Eggshell-CPR interface* and *Eggshell-CPR plan*). A
+generator turns the model into lane streams and expected outputs, and a
+self-checking testbench plays the streams into ``eggshell_cpr`` and compares
+every output group with the model's, word for word. The core datapath
+advances only with new groups, so the output sequence does not depend on
+where bubbles fall, and the comparison can be exact without a cycle model.
+
+Reference model
+---------------
+
+The model in ``model/`` has no clock. The lane side takes one line (one lane
+clock cycle) at a time on every lane, and the core takes one group at a
+time, so every delay in the core is counted in groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - Covers
+   * - ``lanes.py``
+     - The RF die's side of the link. Random points with differentially
+       coded quadrants, carrier phase (offset, random walk and ramp), noise,
+       DC and IQ imbalance of the mixer, quantization to 10 bits, the
+       scrambler, rows striped over the lanes, marker rows, idles, lane skew
+       and clock period, and the faults that a case asks for (header and type
+       errors, drops of ``lane<k>_rx_valid``, extra idles, wrong lane numbers,
+       resets).
+   * - ``receiver.py``
+     - Header check, descrambler and row-count rules of each lane receiver
+       with its erased and slip entries, the deskew with its counters, the
+       gearbox's split of every row into three groups, and the reset of each
+       domain.
+   * - ``datapath.py``
+     - The arithmetic of *Eggshell-CPR plan*, section Datapath arithmetic,
+       from the corrector to the coefficient registers. A group's update is
+       used from 28 groups later, a group leaves when the 22nd later group
+       enters, and the estimate looks four groups ahead, as in section
+       Latencies in groups.
+
+Once traffic stops with N groups entered since the last core reset, the
+registers hold the following, and the expected register values of every case
+follow these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value after traffic
+   * - COEF_DC_I to COEF_CROSS
+     - the updates of groups 0 to N - 28
+   * - PHASE
+     - phase(N - 17)
+   * - GROUP_COUNT
+     - N - 22
+   * - MARKER_COUNT
+     - marker rows consumed, the one that aligns the deskew included
+   * - ERASED_COUNT_k
+     - erased entries in every row read while aligned, a row that then
+       loses alignment included
+   * - SLIP_COUNT_k
+     - slip entries read from lane k, aligned or not
+
+The model leaves out the crossing delays of the elastic buffers. An entry
+reaches the deskew in the line in which it is written, which is exact as long
+as the deskew only ever waits on content. That holds everywhere except around
+a reset, and the generator holds the traffic there to the rules given under
+Resets in the cases. The model also leaves out the 64-entry limit of the
+buffers. It raises an error when any buffer would pass 48 entries, so no
+case can overflow one.
+
+Case generator and formats
+--------------------------
+
+``python3 model/gen_cases.py`` writes all eleven case folders of
+``tests/cases`` and their README from fixed seeds, in one process.
+``--test-phases N`` generates them for another ``TEST_PHASES``, ``--out DIR``
+writes them elsewhere, and case names on the command line restrict the run
+to those cases. For each
+case it also prints the label error rate against the labels that were sent
+and the coefficients at the end, which is how we watch tracking quality. The
+cases are generated files, so we change the generator and run it again
+rather than edit them, and CI regenerates them and fails if they differ from
+the committed ones.
+
+Every lane stream starts with eight idle lines and four data rows, then the
+first marker row (row 0), so alignment comes within a few rows and all
+eleven runs fit the bench's time budget. Each lane earns row credit at
+360 Mrow/s x 4096/4095 of its own clock period and sends an idle whenever it
+has less than one row of credit. Lanes on different clocks therefore carry
+rows at one rate, below the 366.7 Mrow/s that the core can take. Idle blocks
+carry random bits in the fields that are not read.
+
+Every file is hex text for ``$readmemh``, one value a line, with no comments
+and no address markers. A file whose count in ``meta.hex`` is 0 is not
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - File
+     - Digits
+     - One line
+   * - ``lane<k>.hex``
+     - 17
+     - {valid, block[65:0]} for one rising edge of lane k, counted from the
+       start of playback
+   * - ``expected.hex``
+     - 25
+     - {start, sym_out_data[95:0]} of one output group, in output order.
+       The last 22 groups that enter stay in the datapath and are not listed.
+   * - ``setup.hex``
+     - 10
+     - {address[7:0], data[31:0]}, a control write made after the initial
+       reset and before playback
+   * - ``checks.hex``
+     - 10
+     - {address[7:0], value[31:0]}, a register read after traffic that must
+       return exactly the value (19 reads: CONTROL, LMS_STEP, the four
+       coefficients, STATUS, PHASE and every counter)
+   * - ``events.hex``
+     - 18
+     - {kind[3:0], lane[3:0], line[31:0], hold[31:0]}, a reset in mid-traffic
+       (kind 1 core, kind 2 lane), asserted at the falling edge of the given
+       lane where the given line goes onto the pins, and held for ``hold``
+       cycles of its own clock. Kind 3 is a scan capture: the lane stops
+       before the given line, and its ``hold`` lines are taken by the capture
+       pulses (see the ``scan`` run)
+   * - ``breaks.hex``
+     - 8
+     - index of an expected group that follows a stall in traffic
+   * - ``meta.hex``
+     - 8
+     - one word by position, as below
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Word
+     - Content
+   * - 0
+     - format version, 1
+   * - 1 to 4
+     - lines in ``lane0.hex`` to ``lane3.hex``
+   * - 5
+     - lines in ``expected.hex``
+   * - 6
+     - expected lines that belong before a core reset (0 without one)
+   * - 7
+     - the least number of those that must come out before it
+   * - 8 to 11
+     - lines in ``setup.hex``, ``checks.hex``, ``events.hex`` and
+       ``breaks.hex``
+   * - 12 to 15
+     - lane 0 to 3 clock period in fs (2,727,000 nominal, +/-545 at
+       200 ppm)
+   * - 16
+     - ``TEST_PHASES`` used by the model
+
+A row is listed in ``breaks.hex`` when the model's row stream stalls for two
+lines or more before it, or when it is the first row to wait on a line in
+which some lane had a missing block, because the lanes' crossing delays can
+turn that into a stall. The index is the row's first group less 22. Marker
+rows and ordinary idles are never breaks, so their gaps must fit the loop
+bound.
+
+Testbench
+---------
+
+The testbench is ``tb/eggshell_cpr_tb.sv`` (top ``eggshell_cpr_tb``). It
+runs one case, named by ``+test=<case>``, and reads only that folder.
+``+period_ns`` sets the ``core_clk`` period (0.909 by default) and ``+seed``
+the pattern of random back-pressure. Lane clocks run at the periods in
+``meta.hex``, lane k starting k x 0.6 ns late, and every clock edge falls on
+its exact time in fs rounded to a ps, so the mean period is exact at
++/-200 ppm. Inputs change and outputs are sampled on falling edges, half a
+cycle away from the edges that the design uses, so the same bench runs on
+the RTL and on a netlist. Outputs are judged only from 16 core cycles after
+the initial reset is asserted, because a netlist's flops start from random
+values.
+
+A run goes as follows. All five reset pins are low from time 0 and released
+together at 40 ns. With the datapath idle, the ``ctrl`` case makes its
+register checks, ``setup.hex`` is written (every write must return status 0),
+and CONFIG[7:0] must equal the ``TEST_PHASES`` of the case. Playback then
+starts on all four lanes at once. Lanes carry valid idles before and after
+their lines. The resets of ``events.hex`` fall as their lines come up. When
+every line has been played and the last expected group has come out, the
+bench waits 400 cycles, reads ``checks.hex``, prints its figures and ends
+with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Every run checks the following:
+
+- Each group with ``sym_out_valid`` high equals the next expected line,
+  start flag included, and at the end the count equals the list. A
+  repeated group shows as a mismatch.
+- Any 27 consecutive output groups fall within 32 cycles (see below).
+- No unknown value on ``ctrl_in_ready``, ``ctrl_out_*``, ``sym_out_valid``
+  or ``sym_out_start``, nor on ``sym_out_data`` in a valid cycle.
+- ``ctrl_in_ready``, ``ctrl_out_valid`` and ``sym_out_valid`` are low while
+  the core domain is in reset.
+- ``ctrl_in_ready`` stays low until a whole response has been taken, a
+  response word is held while ``ctrl_out_ready`` is low, and no response
+  comes without a request.
+- Every read of ``checks.hex`` returns exactly its value.
+- A watchdog ends the run at the playback time plus 80 us.
+
+Outside the ``scan`` run the scan inputs are held at 0 and ``scan_clk``
+does not run. ``scan_in`` is always 0, and ``scan_out`` is not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Run
+     - Exercises
+     - Checks beyond every run's
+   * - ``workload``
+     - 3,300 rows of sustained 64-QAM on reset values (adaptation on), with
+       mild IQ imbalance, DC, noise and phase walk
+     - the throughput figures and the activity window for power
+   * - ``skew_ppm``
+     - lanes skewed by 0, 8, 3 and 6 blocks, with clock periods of +545,
+       -545, +545 and -545 fs (+/-200 ppm)
+     - no lost or repeated symbol
+   * - ``reset_core``
+     - a core reset of 40 core cycles about 100 rows before a marker row,
+       with rows flowing on every lane
+     - a read held valid through the reset is not taken, and eleven
+       registers read in the first cycles after release hold their reset
+       values. Output before the reset is checked as a prefix, after it
+       exactly.
+   * - ``reset_lane``
+     - a reset of 12 cycles on each lane in turn, one per marker period,
+       while the other three keep sending (16-QAM, LMS_STEP 0x0B09). Lanes 0
+       and 2 stop about 100 rows before a marker row. Lanes 1 and 3 stop 30
+       rows after one, while their buffers still hold the marker entry, so
+       the output restarts a marker period later.
+     - REALIGN_COUNT read before each reset and in the first cycle after
+       release is one more, and STATUS shows the deskew unaligned and the
+       other lanes up. Output is exact across every reset.
+   * - ``errors``
+     - three marker periods of 16-QAM with header and type errors on data,
+       idle and marker blocks, ``rx_valid`` drops of 1, 2 and 8 blocks and on
+       idles, gaps of exactly eight rows on every lane, extra idles, a
+       20-block drop that slips and realigns, two more slips just before that
+       marker row (nine missing blocks on lane 3, and on lane 2 three rows
+       replaced by good idles, so the marker entry waits behind the slip
+       entry), a marker row with three faulty markers, and a final slip of
+       exactly 12 rows
+     - ERASED_COUNT 18, 16, 14, 18, SLIP_COUNT 1, 1, 1, 1, REALIGN_COUNT 2,
+       MARKER_COUNT 3 and STATUS 0x0F at the end
+   * - ``ctrl``
+     - register accesses with the datapath idle (reset values, field widths
+       and sign extension, statuses 1 to 4 with packets of up to eight
+       words, a stalled response holding off a request, eight queued reads
+       under random back-pressure), then traffic on written coefficients
+       with adaptation off that undo the mixer exactly
+     - GROUP_COUNT read and cleared in traffic, checked as a range, and
+       every counter cleared and read back 0 at the end
+   * - ``qpsk``
+     - QPSK at a carrier phase of 2.0 rad (past pi/2), LMS_STEP 0x0B09
+     - decisions and differential labels
+   * - ``qam16``
+     - 16-QAM, ending with four rows lost on every lane and four good rows
+       after the erased one that follows them
+     - decisions and labels, and PHASE at the end taken from a window of
+       erased groups, where all sums are equal (D = 0)
+   * - ``qam64``
+     - 64-QAM with modulation code 3
+     - decisions and labels
+   * - ``impairments``
+     - 16-QAM with gain 0.95, cross term 0.04, DC of (6, -5) LSB, phase walk
+       and a ramp of one full turn, so the unwrap crosses pi/2 four times
+       (LMS_STEP 0x0907)
+     - corrector and search tracking
+   * - ``scan``
+     - QPSK (LMS_STEP 0x0B09). Before the initial reset is released, a load,
+       capture and unload with ``scan_clk`` and every reset pin low. In
+       traffic, every lane misses eight rows, and a scan capture takes the
+       last two missing blocks (see below)
+     - the nine erased rows on every lane that only exactly two capture
+       pulses give, and a read request taken by the core's capture pulses
+
+The eleven runs play 40,471 lines on each lane, about 120,000 core cycles
+of traffic. The sign-off command's bench check runs every run in its list,
+in CI too.
+
+Scan capture
+------------
+
+The RTL has no scan chains, so a shift with ``scan_clk`` edges leaves the
+registers in a state that only a netlist with chains defines. The ``scan``
+run therefore shifts only while every reset pin is low, before the initial
+reset is released, and judges no output until 16 core cycles after
+``scan_mode`` falls. That part shows that the clock switches and the reset
+bypass return the block to functional operation.
+
+The capture in traffic changes no register through a shift. Each lane stops
+its playback on idles at its capture line, six lines into a gap of eight
+missing blocks, and the bench waits 300 core cycles. ``scan_mode`` and
+``scan_en`` rise together, with ``scan_clk`` held low. A read of ID waits on
+the request port, ``ctrl_out_ready`` is held low, and the lanes show
+missing blocks (``lane<k>_rx_valid`` low). ``scan_en`` then falls, and after
+60 core cycles the bench drops the request, puts idles back on the lanes
+and lowers ``scan_mode``. Playback resumes at the line after the two
+captured ones.
+
+With exactly two lane pulses each lane has seen eight missing blocks when
+its next row arrives eight counts on, so it writes eight erased rows and
+erases the next one for its unknown history. One pulse fewer, or one more,
+turns the gap into a slip, and the output stops until the next marker row.
+The read of ID must get its response without being sent again, which needs
+at least one core pulse. No ``scan_clk`` edge falls while the run checks
+anything, so a netlist with chains should give the same result, but no
+gate-level run of it is recorded yet.
+
+Corrector loop bound
+--------------------
+
+The loop from the corrector input to the coefficient update is 27 advances
+long (*Eggshell-CPR plan*, section Latencies in groups). In cycles it grows
+by every bubble that falls inside, and the specification bounds it at 32
+cycles. We measure it at the output, where each advance gives one group. The
+bench keeps the cycle numbers of the last 27 groups out, and the cycles from
+the first to the last of them, both counted, must be at most 32, which
+allows five bubbles. A window that spans a break of ``breaks.hex``, or the
+switch-over of a core reset, is not measured. A run in which no window of 27
+groups came out fails, so the bound is never skipped silently.
+
+At the end of a run the bench prints its figures, which the sign-off command
+reads as ``bench_<name>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Meaning
+   * - ``max_loop_cycles``
+     - the longest 27-group window, in cycles
+   * - ``symbols_per_valid_cycle``
+     - four times the groups out over the cycles with ``sym_out_valid``
+       high, which must be 4.0
+   * - ``symbols_per_cycle``
+     - four times the groups out over the cycles from the first group to
+       the last
+   * - ``cycles``
+     - cycles from the start of playback to the last group
+   * - ``traffic_start_ns``, ``traffic_end_ns``
+     - times of the first and last group, the window for power analysis
+
+Resets in the cases
+-------------------
+
+A reset must not decide which rows enter the datapath, or no model could
+give exact expectations. The generator therefore shapes the traffic around
+each reset, and the model raises an error when a case breaks the rules.
+Two margins are used. Rows that arrived 24 lines before a reset have surely
+entered, and 48 lines after its release both sides of every buffer have
+surely seen each other leave reset.
+
+For a core reset, rows keep flowing on every lane. Which groups enter before
+it depends on the crossing delays, so the output before the reset is only
+checked to be a prefix of the first ``meta[6]`` expected lines, at least
+``meta[7]`` long (the groups of rows that arrived 24 lines before the
+reset). After release the deskew drops everything up to the next marker row,
+so the model restarts there with a fresh datapath at reset values, and the
+output from then on must match exactly. The case sends at least two data
+rows on every lane between release plus 48 lines and that marker row, so
+the descrambler history is known when the marker row arrives. Register
+writes are lost in a core reset and are not made again, so ``reset_core``
+runs on reset values.
+
+For a reset of lane k, only lane k goes quiet. It sends idles in place of
+its rows from about 100 rows before a marker row, the reset falls 25 lines
+after that lane's last row has arrived on every lane, and lane k stays idle
+until 48 lines after release. It then resumes with the other lanes' row
+numbering. Lane k starves the deskew, so exactly the rows up to its last one
+enter, and the other lanes' later rows are dropped once alignment is lost.
+The expected output is the model's run over those rows followed by the rows
+from the next marker row, with no core state reset in between, so the
+coefficients, the phase and the quadrant history carry over. The first group
+after the stall is listed in ``breaks.hex``.
+
+A handshake on the control request port at the first ``core_clk`` edge after
+``core_rst_n`` falls is discarded by the reset, because ``ctrl_in_ready``
+comes from a register that falls only at that edge. The bench does not count
+such a handshake.
+
+Unit tests
+----------
+
+The RTL units have no testbenches of their own in the project. They are
+checked through the top-level bench. The model has its unit tests in
+``model/test_model.py``, run with ``python3 model/test_model.py`` or pytest,
+which check its parts against independent references and run first in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Test
+     - Checks
+   * - ``test_scrambler``
+     - the word-wide scrambler and descrambler against a bit-by-bit one over
+       200 random blocks, and the row count readable before the history
+   * - ``test_folded_distance``
+     - the folded distance against the distance to the nearest level, over
+       every 13-bit value and modulation
+   * - ``test_sine_table``
+     - the quarter-wave table and the four quadrants against the sine
+       function within half an LSB
+   * - ``test_slicer_labels``
+     - known labels, labels kept under a quarter turn, and noiseless
+       symbols coming out with the labels they were sent with
+   * - ``test_phase_tracking_one_fine_step``
+     - noiseless QPSK and 16-QAM estimates within one fine step (4 binary
+       units) at every offset, a listed miss (see below)
+   * - ``test_phase_tracking_two_fine_steps``
+     - the same within two fine steps
+   * - ``test_lane_receiver``
+     - the entry types that the receiver writes for a stream with a header
+       error, a dropped block, a marker row and a 12-row drop
+
+A failing test that is listed as a known miss is printed with its reason and
+does not fail the script. Any other failure does.
+
+Known weaknesses and misses
+---------------------------
+
+These stand open. Figures name the run that gave them.
+
+- ``errors`` failed in the first RTL runs because the lane receiver took
+  the errored block's payload as descrambler history. The receiver now
+  follows the specification's rule, and every run passes on the current
+  RTL.
+- 64-QAM tracks poorly between test phases at ``TEST_PHASES`` 8. The label
+  error rate is 0.2 to 0.4% at high SNR in ``workload`` and ``reset_core``
+  (the generator's figures), and the cross term settles at -0.08 or +0.08
+  where the mixer has +0.01, because the cross term and the phase estimate
+  trade against each other. With 10 or 12 test phases the workload has no
+  label errors and the cross term comes within 0.02. QPSK and 16-QAM track
+  well at 8. This bears on the choice of ``TEST_PHASES`` after trial
+  synthesis.
+- The interpolation floors q, so the estimate leans toward the best test
+  phase. In the model's noiseless tracking test the error reaches 6 binary
+  units (1.5 fine steps) at about 8% of offsets for QPSK and 16-QAM.
+  Rounding q would halve that part. The model follows the specification,
+  and the model's one-fine-step test stays in as a listed miss.
+- With a DC step shift ``sd`` of 6 the DC loop hunts by about +/-2 LSB
+  (standard deviation 2.3 LSB when the model runs the ``impairments``
+  stream), because a DC step of up to 0.25 LSB a group meets the 28-group
+  loop delay. At 7 it is 0.5 LSB and at 8 (the reset value) 0.4 LSB. Every
+  case uses 7 or more, so shifts below 7 are not exercised.
+- The model does not simulate a buffer overflow, and every case keeps its
+  waits short enough that no buffer fills. The overflow rule (the block is
+  lost and a slip entry is written when there is room) and the receiver's
+  paths for it are not exercised. The model could follow the rule only with
+  the buffer's exact capacity and the time at which room appears after a
+  stall, which depend on the read side's head flop and the pointer
+  synchronizers. The one case that fills a buffer for certain, a lane whose
+  marker is lost while the deskew is unaligned, also sends up to 63 rows of
+  mixed marker periods before the slip entry ends it. A control mutant that
+  needs a count jump into a full buffer survives for this reason.
+- The receiver holds a row in a one-entry register when a slip entry takes
+  its write slot. A second count jump before a free slot loses that row, and
+  its slip entry stands for both gaps, so SLIP_COUNT can differ by one from
+  the model, which writes every entry. No case has two count jumps that
+  close together.
+- The capture in ``scan`` tells exactly two lane pulses from one or three,
+  but on the core it only shows that at least one pulse came. Which edges
+  the capture passes, and what a rise of ``scan_mode`` with ``scan_en`` low
+  does, are not specified, so the bench does not test them.
+- The shift part of ``scan`` checks nothing while ``scan_clk`` runs, and the
+  reset bypass is seen only through the functional reset that follows. The
+  scan shift simulation through every chain is not in the project yet.
+- A mutant that keeps the symbol delay's read capture gate always on shows
+  no effect with the memory models, which hold their output. A mutant of the
+  gearbox's run-length reset moves only where bubbles fall, which no port
+  rule fixes.
+- Mutant and coverage figures from the sign-off function checks on the
+  current RTL, cases and bench. With the ten runs that the design
+  description lists, 28 of 30 mutants are caught over the design against a
+  bar of 26, and 19 of 20 in control logic against 14. Line coverage is
+  96.3% and branch coverage 93.7% against 90 each. The two survivors over
+  the design are in the lane clock switches' capture controllers. With
+  ``scan`` added to the list and ``scan_clk`` given its 10 ns period, the
+  same draw gives 30 of 30 and 19 of 20, with 96.8% of lines and 94.7% of
+  branches. The control survivor needs a count jump into a full buffer
+  (see above). Not reached: the saturations of the derotator (sat12), the
+  corrector (yq) and the update (sat16, sat18), and the receiver's paths for
+  a full buffer and for a slip entry that waits for room.
+- The specification gives no control response latency, so a counter read
+  while groups flow is checked only as a range.
+- CONTROL and LMS_STEP are changed only with the datapath idle. Which group
+  a change in traffic reaches first depends on the bubbles, and it is not
+  tested.
+- A gap of more than eight blocks whose row count shows no loss (16 rows or
+  16 idles lost) is taken as a slip, and no case has one.
+- Whether a core reset also resets the lane receivers is not observed. The
+  model keeps them running, and ``reset_core`` is built so that either
+  choice gives the same output.
+- The testbench has run on the RTL only. No gate-level run is recorded yet.
+- The short four-state simulation with no unknown control output after
+  reset is not yet a script of the project. The bench checks the same
+  outputs for unknown values in every run, which counts only under a
+  four-state simulator.
+- The equivalence check does not cover glitches on clocks and resets or the
+  crossings. Those are left to the sign-off crossing check.
+- The skew of each Gray pointer bus at both corners, which the
+  specification's acceptance asks for, has no report in the project yet.
