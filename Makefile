@@ -16,7 +16,7 @@ NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/func.sdc
 export PLATFORM_DIR NETLIST SDC
 
-.PHONY: all synth floorplan place ci ci-place check-place check-floorplan ir picture clean-layout FORCE
+.PHONY: all synth floorplan place ci equiv-place ci-place check-place check-floorplan ir picture clean-layout FORCE
 
 all: place
 
@@ -77,6 +77,10 @@ ci-place: check-place check-floorplan ir
 # Checks of every landing
 ci:
 	bash scripts/ci.sh
+
+# Equivalence of the placed, scan-stitched netlist with the RTL, in the functional mode
+equiv-place: $(RESULTS_DIR)/3_3_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/3_3_place.v EQUIV_CONSTANTS="scan_en: 0" EQUIV_REMOVED_PORTS=scan_out
 
 # Picture of the placed layout
 picture: $(RESULTS_DIR)/3_3_place.png

@@ -26,7 +26,51 @@ name = "fakeram_32x46"
 model = ["rtl/macros/fakeram_32x46.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched by the layout flow"
+
+# The specification gives no drivers or loads at the ports: a mid-size buffer
+# and 10 fF stand for the neighbouring chip logic.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The functional clocks still run in scan shift, where they clock the capture
+# controllers of the clock switches.
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "lane*_rclk"
+modes = ["shift"]
+period_ns = 2.727
+uncertainty_ns = [0.010, 0.080]
+
+# The specification gives the scan ports no budget. In the functional mode
+# they take the control streams' 450 ps, and in shift 2 ns of the 10 ns
+# scan clock period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]

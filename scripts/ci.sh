@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Checks that every landing must pass, in the order of the data flow
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# A sign-off run passes only on its PARTIAL or OPEN verdict line.
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/eggshell_cpr.toml -j "$jobs" --out "$out" "$@" 2>&1 | tee "$out.log"
+  grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS) ' "$out.log"
+}
+
+cases_current() {
+  rm -rf build/ci/cases
+  python3 model/gen_cases.py --out build/ci/cases && diff -r -q tests/cases build/ci/cases
+}
+
+mkdir -p build/ci build/signoff
+
+step "reference model self-check" python3 model/test_model.py
+step "bench cases match their generator" cases_current
+step "sign-off function checks" signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
+step "synthesis" make synth
+step "layout through placement and its checks" make ci-place
+step "equivalence of the placed netlist" make equiv-place
+step "sign-off early checks on the placed design" signoff_step build/signoff/ci_early --early build/eggshell_cpr/3_3_place.def
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
