@@ -317,3 +317,437 @@ fall inside it. The corrected symbols wait 15 advances in the symbol delay
 raw-sample memory. Both lengths are odd, so the write and the read of a
 single-port bank pair always fall in opposite banks. A group appears on the
 output in the cycle after the 22nd later group enters the datapath.
+
+Memories
+--------
+
+The block holds 14 macros of the kit, each behind a wrapper of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 8 56
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Elastic buffers
+     - ``fakeregfile_64x64``
+     - 4
+     - one per lane, written on the lane clock and read on ``core_clk``.
+       An entry holds one row block: 60 symbol bits, the two-bit type and
+       the row count modulo 4.
+   * - Raw samples for the update
+     - ``fakeram_32x46``
+     - 4
+     - two banks by group parity, each two macros wide for the 80 bits of
+       raw I and Q of a group. A group is written as it enters the corrector
+       and read when its error signs come back.
+   * - Symbol delay
+     - ``fakeram_32x46``
+     - 6
+     - two banks by group parity, each three macros wide for the 96 bits of
+       corrected I and Q, four erased flags and the start flag of a group.
+       A fixed delay in groups from the corrector output to the derotator.
+
+The elastic buffer writes whole entries, so its wrapper ties the write mask
+high. Its read side keeps the head entry in a flop and refills it after
+each pop.
+
+The 32x46 macros are single-port, so a delay line must never read and write
+one macro in the same cycle. Group n is written to bank n mod 2, and in the
+same advance the line reads group n - L, where L is the length in the
+memory. When L is odd the read always falls in the other bank. Each bank
+holds 32 groups, so L can be at most 64. Both lengths come from the stage
+parameters of their modules. The symbol delay spans stages 3 to 18 and has
+L = 13, and the raw samples span the gearbox output to stage 25 and have
+L = 23. A change of the stage table that makes a span even adds a pad
+register after the output, and an elaboration check stops the build if L is
+even or above 64.
+
+The kit's Verilog models do not serve. The register file's model has other
+ports, and the 32x46 model ORs each write into the old word and drives X on
+its output after any cycle with ``ce_in`` low. We keep models of our own in
+``rtl/macros/``, with a plain write and an output that holds, and simulation
+and sign-off both use them. The design never relies on a macro holding its
+output through a bubble, because read data is captured into a flop in the
+cycle after each read, through a gate of its own. The macros have a typical
+Liberty view only, so the constraints derate their delays and checks by
+10%, and any figure that rests on them is an estimate.
+
+Clocks, resets and test
+-----------------------
+
+The five functional clocks are ``core_clk`` and ``lane0_rclk`` to
+``lane3_rclk``. ``scan_clk`` serves shift only, and capture runs on the
+functional clocks. The clock trees target 300 ps of insertion on
+``core_clk`` and 150 ps on each lane clock, against the specification's
+limits of 350 ps of insertion and 80 ps of skew in every domain.
+
+Clock switches
+~~~~~~~~~~~~~~
+
+Each functional clock passes a ``cpr_clock_mux`` at its root. It holds two
+clock gates, one on the functional clock and one on ``scan_clk``, and ORs
+their outputs. Each gate is a latch-based ICG, so each enable changes only
+while its own clock is low and neither clock is cut short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_mode``
+     - ``scan_en``
+     - Clock out
+   * - 0
+     - any
+     - the functional clock
+   * - 1
+     - 1
+     - ``scan_clk`` (shift)
+   * - 1
+     - 0
+     - exactly two functional pulses after ``scan_en`` falls (capture),
+       then none
+
+The capture controller sits on the raw functional clock. It takes
+``scan_en`` through a two-flop synchronizer, and once it sees ``scan_en``
+low in scan mode, a two-bit counter opens the functional gate for the next
+two edges and closes it again. The gate's enable is also masked with
+``scan_en`` itself, so shift holds the functional gate closed by structure.
+The controller's flops stay off the scan chains.
+
+Stall gates
+~~~~~~~~~~~
+
+Every register from the corrector to the output sits behind a
+``cpr_clock_gate`` (an ASAP7 ICG with its test enable on ``scan_en``). Each
+datapath unit has its own gate, and the units with memories have more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Gate
+     - Enabled by
+     - Clocks
+   * - stall gate of each unit
+     - ``advance`` or the core reset
+     - the unit's pipeline registers
+   * - read capture gate of the symbol delay and the update
+     - a read in the cycle before
+     - the flops that take the macro's read data
+   * - coefficient gate of the update
+     - ``advance``, the core reset or a coefficient write
+     - the four coefficient registers
+
+The core reset opens every stall gate, so every gated register takes its
+synchronous reset. ``sym_out_valid`` and ``sym_out_start`` come from flops
+that no stall gate reaches, so a held group is never taken twice.
+
+Resets
+~~~~~~
+
+Each domain has its own reset pin, asserted asynchronously and released
+through a ``cpr_reset_sync`` of two flops on its own clock. All other flops
+use synchronous resets, because ASAP7 has no scan flop with an asynchronous
+reset. In scan mode the synchronizers are bypassed so that the reset pins
+act directly.
+
+Each elastic buffer has a reset handshake between its two sides, in
+``cpr_reset_ctrl``. A lane's synchronized reset clears a reset synchronizer
+on ``core_clk``, which two plain flops follow. Their output is the lane's bit
+of STATUS[3:0], and the buffer's read side is held in reset while it is low
+or the core is in reset. The core's view of that read side goes back to the
+lane clock the same way, and the write side is held in reset until it sees
+the read side running. Both edges of each status therefore land on the
+receiving clock, assertion included.
+
+Test
+~~~~
+
+Full scan uses 16 chains. Chains 0 to 3 hold the lane 0 to 3 domains, one
+each, and chains 4 to 15 share the core domain in lengths within 10% of each
+other. Synthesis leaves plain flops, and the layout flow swaps each for the
+scan flop of the same edge, drive and threshold voltage before the macros
+are placed, then stitches the chains by place after global placement. Each
+link runs from QN to SI, so data inverts at every flop. The clock switches'
+flops and every reset synchronizer stay off the chains, and no chain ends on
+the first stage of a synchronizer. In the first placement of the full
+netlist (47.7k cells after synthesis) the lane chains held 453 flops each
+and the core chains 598 or 599.
+
+A test holds ``scan_mode`` high throughout. A pattern is loaded with
+``scan_en`` high and ``scan_clk`` running. Then ``scan_clk`` stops low,
+``scan_en`` falls, and each functional clock gives its two capture pulses.
+After at least eight cycles of the slowest functional clock ``scan_en``
+rises again and the chains are unloaded with ``scan_clk``.
+
+Crossings
+---------
+
+The clock domains meet only at the elastic buffers and the reset logic.
+Block errors reach the core side as erased or slip entries, and the core
+side sees a full buffer in the synchronized pointers, so no counter crosses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Direction
+     - Synchronizer
+   * - write pointer, 7-bit Gray
+     - lane k to core
+     - two flops on ``core_clk``
+   * - read pointer, 7-bit Gray
+     - core to lane k
+     - two flops on the lane clock
+   * - lane reset state
+     - lane k to core
+     - reset synchronizer on ``core_clk`` and two flops
+   * - read side state
+     - core to lane k
+     - reset synchronizer on the lane clock and two flops
+   * - reset pins
+     - pin to every domain
+     - the domain's reset synchronizer
+   * - ``scan_en``
+     - port to each clock switch
+     - two flops on the functional clock
+
+The receiver can commit several entries at once, so the write pointer that
+the read side sees follows the committed one by one step per lane cycle, and
+its Gray code changes one bit per edge. The read pointer steps at most once a
+core cycle.
+
+Every pointer, status and reset path, from the launching flop (or the reset
+pin) to the first flop on the receiving clock, has a maximum delay of 800 ps
+that ignores clock latency, and no hold check, because the clocks are
+asynchronous and the synchronizer takes any arrival. That bound alone leaves
+the bits of a pointer free to differ by up to 800 ps. The launch flops and
+first stages of every pointer bus must therefore sit in their lane band to
+hold the skew within the specification's 300 ps, and the skew of every bus
+must be reported at both corners. ``scan_en`` is held at 0 by case analysis
+in the functional mode, which fixes every switch on its functional clock.
+
+Floorplan
+---------
+
+Data flows west to east. The lanes come in at the west edge, the output
+leaves at the east edge, and the control stream is on the north edge. The
+flow places only macros and pins, and the timing-driven placer puts the
+logic near the macros and pins that it talks to.
+
+Outline
+~~~~~~~
+
+The core is sized from the synthesized netlist, not fixed in the scripts.
+The floorplan step adds up the cell area as it will be after scan swap and
+the macro area, divides by the starting utilization of 52%, and makes a
+rectangle of height over width 1.6. It is taller than wide because four
+elastic buffer macros, 28 um tall each, must fit on the west edge. The
+width is rounded to four sites and the height to eight rows, so that each
+lane band is a whole, even number of rows.
+
+In the first placement of the full netlist (47.7k cells after synthesis):
+
+.. code-block:: text
+
+   cells after scan swap        7,722.2 um2   (8,999 flops swapped)
+   macros   4 x 8.36 x 28.0  =    936.3 um2
+           10 x 6.08 x 11.2  =    681.0 um2
+   core area  (7,722.2 + 1,617.3) / 0.52  = 17,960.6 um2
+   width      sqrt(17,960.6 / 1.6)        =    105.95 -> 106.056 um
+   height     105.95 x 1.6                =    169.52 -> 168.480 um
+   utilization 9,339.5 / 17,868.3         =    52.3 %
+   die        106.056 + 2 x 1.728         =    109.512 um
+              168.480 + 2 x 1.080         =    170.640 um
+
+The core came out at 1.59:1, and after placement, with taps and repair
+buffers, the utilization was 53.6%.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - From the west edge
+     - Contents
+   * - 0 to 25% of the width
+     - four lane bands, lane 0 at the north, each a quarter of the height
+       (42.12 um in the run above) with its input registers, receiver and
+       elastic buffer macro flush with the west edge
+   * - 25 to 47%
+     - the raw-sample column at 29%, four macros stacked about the middle
+       of the height, with the deskew, gearbox, corrector and update
+   * - 47 to 78%
+     - test-phase rotation, window and search over the full height. No
+       macro may stand here, because this cone is the densest in wires.
+   * - 78% to the east edge
+     - the symbol delay in two columns of three, back to back and centred
+       on the middle of the height, 5.4 um from the east edge, then the
+       unwrap, sine and cosine, derotator, slicer and output registers
+
+The elastic buffer macros stand at R0 or MY so that their M4 supply stripes
+stay horizontal. They are mirrored to MY so their pins face east, toward
+the lane logic. The macros of lanes 0 and 1 sit at the bottom of their
+bands and those of lanes 2 and 3 at the top, so the macros of lanes 1 and
+2 meet at the middle of the die. The raw-sample macros also face east, toward the
+corrector and the update. In the symbol delay, bank 0 (R0) faces west toward
+the search and bank 1 (MY) faces east toward the derotator and slicer.
+Every macro stands on the M4 pitch so that its pins sit on M4 tracks, and
+no macro pin faces the core edge or another macro.
+
+Each macro keeps a hold channel on its pin edge, with room for about five
+hold buffers per input. The channel is 2.5 um wide beside a
+``fakeregfile_64x64`` and 2.3 um beside a ``fakeram_32x46``. A soft placement blockage over the channel leaves it to
+the hold buffers and the pins' wires. Rows keep 0.324 um from a macro's
+sides and one row from its top and bottom, and every row piece gets a tap
+cell at each end, with taps every 25 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - each lane's 69 pins in the part of its band that its macro leaves
+       free (14.12 um in the run above), lane 0 to the north, the lane clock
+       in the middle of its data pins
+   * - east
+     - M4
+     - the symbol output, 98 pins over the middle half of the height
+   * - north
+     - M5
+     - the control streams, 70 pins over the middle half of the width
+   * - south
+     - M5
+     - ``core_clk``, ``core_rst_n``, ``scan_mode``, ``scan_en`` and
+       ``scan_clk`` at the centre, with the ``scan_in`` and ``scan_out``
+       pairs of eight chains on each side, 37 pins over the middle 40% of
+       the width
+
+Pins on M5 are moved off the M5 supply straps. The 481 signal pins and the
+supply pins on M9 are placed by the flow, and a check in CI holds every
+pin to its edge.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
+power. Every third M7 track is left free for the chip's buses that cross
+the block. M7 runs north to south at a pitch of 64 nm, and the flow lays its
+tracks as two grids of 192 nm (three pitches), one pitch apart, so the third
+track of every period has no track at all.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - row
+   * - M5
+     - straps, over the macros too
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - straps, over the macros too
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - single-track stitches from M6 to M8
+     - 0.032 um
+     - 5.376 um
+   * - M8
+     - mesh
+     - 1.6 um
+     - 10.8 um
+   * - M9
+     - mesh, the block's supply pins
+     - 1.6 um
+     - 10.8 um
+
+The M4 supply stripes of each macro join the M5 straps that cross it. M6
+and M8 both run east to west, so narrow M7 wires join them. Each stitch is
+one minimum-width wire on a routing track. The stitch pitch is 28 periods
+of three tracks, and VDD and VSS take the first two tracks of a period, so
+the stitches never touch a reserved track. A wider strap would need the
+reserved tracks' spacing.
+
+Static IR drop must stay within 3% of the 0.7 V supply on each rail. The
+analysis feeds both nets from their M9 pins, gives each ``fakeram_32x46``
+1.5 mW and each ``fakeregfile_64x64`` 2.5 mW, and shares out the rest of
+6 W/mm2 of core among the cells by area. On the core above that is
+107.2 mW, 25.0 mW of it in the macros. The platform gives M8 and M9 no
+resistance, so the flow reads it from the kit's extraction rules before the
+analysis. The stitch pitch sets the drop most. On the first synthesized
+netlist a pitch of 10.75 um gave 2.9% and 5.38 um gave 1.9%, so we use the
+finer one.
+
+Timing budgets
+--------------
+
+At the slow corner (SS, 0.63 V, 100 C, 5% OCV) a ``core_clk`` stage has
+909 ps. Less 27 ps of uncertainty, about 90 ps of clock-to-output and setup
+for an LVT scan flop (125 ps in RVT) and about 40 ps of derate, that leaves
+about 750 ps for logic and wire. Flops are LVT, and RTL stages are sized for
+600 ps after placement so that scan, clock gates and routing fit. SLVT is
+kept for logic on the worst paths, and at most 32% of the cells may be
+SLVT. A 12 x 10 multiplier takes two stages. The lane clocks have 2,726 ps
+less 80 ps of uncertainty, and their logic is short.
+
+Port budgets follow the specification's convention. Outputs and control inputs count from
+the mean clock arrival at their port registers, so the tree's insertion
+cancels, and those registers must sit within 5% of the period (45 ps) of
+that mean. For example, with the core tree reaching the symbol output
+registers at 300 ps, a symbol bit must reach its pin by
+300 + 909 - 400 = 809 ps after the edge at the ``core_clk`` pin. The lane
+inputs count from the lane clock at the pin instead, because the PHY sends
+data and clock together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Interface
+     - Budget
+     - What the block must meet
+   * - Lane inputs
+     - 1.2 ns max, 0.15 ns min, from the lane clock at the pin
+     - 2,726 - 1,200 - 80 = 1,446 ps for the input path. For hold, the
+       150 ps minimum is used up by the lane tree's 150 ps of insertion, so
+       the inputs need hold delay once the tree is built.
+   * - Symbol output
+     - 400 ps, from the mean arrival
+     - 909 - 400 - 27 = 482 ps from the register's clock, about 400 ps after
+       the flop, so the registers sit at the east edge
+   * - Control streams
+     - 450 ps in and out, from the mean arrival
+     - 909 - 450 - 27 = 432 ps, about 400 ps after the flop, so the
+       registers sit at the north edge
+   * - Gray pointers
+     - 800 ps delay, 300 ps skew
+     - launch flop and first synchronizer stage within the lane band
+   * - Reset pins
+     - 800 ps
+     - from the pin through each synchronizer's clear to the flops behind it
+   * - Scan ports
+     - 2 ns each way in shift, from the mean arrival of ``scan_clk``
+     - the specification gives no budget, so the chains get a fifth of the
+       scan period

@@ -437,18 +437,13 @@ Known weaknesses and misses
 
 These stand open. Figures name the run that gave them.
 
-- ``errors`` failed in the first RTL runs because the lane receiver took
-  the errored block's payload as descrambler history. The receiver now
-  follows the specification's rule, and every run passes on the current
-  RTL.
-- 64-QAM tracks poorly between test phases at ``TEST_PHASES`` 8. The label
-  error rate is 0.2 to 0.4% at high SNR in ``workload`` and ``reset_core``
-  (the generator's figures), and the cross term settles at -0.08 or +0.08
+- 64-QAM tracked poorly between test phases at 8 test phases: 0.2 to 0.4%
+  wrong labels at high SNR in ``workload`` and ``reset_core`` (the
+  generator's figures), with the cross term settling at -0.08 or +0.08
   where the mixer has +0.01, because the cross term and the phase estimate
-  trade against each other. With 10 or 12 test phases the workload has no
-  label errors and the cross term comes within 0.02. QPSK and 16-QAM track
-  well at 8. This bears on the choice of ``TEST_PHASES`` after trial
-  synthesis.
+  trade against each other. At the chosen 9 test phases the generator
+  reports no wrong label in any case, but the margin against that effect
+  has not been measured.
 - The interpolation floors q, so the estimate leans toward the best test
   phase. In the model's noiseless tracking test the error reaches 6 binary
   units (1.5 fine steps) at about 8% of offsets for QPSK and 16-QAM.
@@ -486,15 +481,11 @@ These stand open. Figures name the run that gave them.
   gearbox's run-length reset moves only where bubbles fall, which no port
   rule fixes.
 - Mutant and coverage figures from the sign-off function checks on the
-  current RTL, cases and bench. With the ten runs that the design
-  description lists, 28 of 30 mutants are caught over the design against a
-  bar of 26, and 19 of 20 in control logic against 14. Line coverage is
-  96.3% and branch coverage 93.7% against 90 each. The two survivors over
-  the design are in the lane clock switches' capture controllers. With
-  ``scan`` added to the list and ``scan_clk`` given its 10 ns period, the
-  same draw gives 30 of 30 and 19 of 20, with 96.8% of lines and 94.7% of
-  branches. The control survivor needs a count jump into a full buffer
-  (see above). Not reached: the saturations of the derotator (sat12), the
+  current RTL, cases and bench with its eleven runs: 30 of 30 mutants
+  caught over the design against a bar of 26, and 19 of 20 in control
+  logic against 14; 96.8% of lines and 94.7% of branches covered against
+  90 each. The control survivor needs a count jump into a full buffer (see
+  above). Not reached: the saturations of the derotator (sat12), the
   corrector (yq) and the update (sat16, sat18), and the receiver's paths for
   a full buffer and for a slip entry that waits for room.
 - The specification gives no control response latency, so a counter read

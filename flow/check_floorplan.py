@@ -479,7 +479,7 @@ def main():
         check_scan(design, masters, settings, arguments.chains, check)
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
         check.expect(False, f"check could not run: {error!r}")
-    print(f"{check.passed} passed, {check.failed} failed")
+    print(f"floorplan check: {check.passed} items met, {check.failed} missed")
     return 1 if check.failed else 0
 
 

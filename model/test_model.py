@@ -210,7 +210,7 @@ def main():
             continue
         passed += 1
         print(f"pass {name}")
-    print(f"{passed} passed, {failed} failed")
+    print(f"model self-check: {passed} checks pass, {failed - unlisted} listed misses, {unlisted} other failures")
     return 1 if unlisted else 0
 
 

@@ -1,0 +1,62 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at SS with 5% OCV
+and the SDC's uncertainties; before the clock tree the clocks are ideal.
+WNS and TNS are for ``core_clk`` (the lane clocks have over 1 ns of slack in
+every run so far), hold is the worst hold slack of any clock. Overflow is
+the global router's; DRC is the router's marker count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - trial synthesis sweep, 6 to 12 test phases (:doc:`trial_synthesis`)
+     - before 2abf9ed
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     - 41,926 to 56,490
+     - 7,847 to 9,670
+   * - first placement, 8 test phases (:doc:`placement`)
+     - before 2abf9ed
+     - detailed placement
+     - -9.0
+     -
+     - -11.3
+     -
+     -
+     -
+     -
+   * - placement without pin-channel blockages, 9 test phases (:doc:`placement`)
+     - before 8313fac
+     - detailed placement
+     - -1.8
+     - -1.8
+     - -9.2
+     - trial route: 5 M6 edges over by one track
+     -
+     - 53,924
+     -
+   * - CI placement (:doc:`placement`)
+     - faba1d0
+     - detailed placement
+     - +11.3
+     - 0
+     - -8.7
+     - not routed
+     -
+     - 53,920
+     - 7,997.4
