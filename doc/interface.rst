@@ -206,11 +206,13 @@ and becomes aligned. While aligned it reads one entry from every lane
 together, whenever all four buffers hold an entry.
 
 Because the lanes are never more than eight blocks apart, a marker that
-waits at the head of a buffer with 16 or more entries behind it, while
+waits at the head of a buffer with 24 or more entries behind it, while
 another lane still shows no marker at its head, is stale: that lane's
 marker was lost. The deskew then drops the stale marker and searches on,
 so all four lanes align at the next marker row instead of pairing rows of
-different marker periods.
+different marker periods. The threshold leaves room for eight blocks of
+skew, up to eight erased rows written after a gap, and the pointer
+synchronizers' delay.
 
 A row read while aligned is:
 

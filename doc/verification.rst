@@ -32,9 +32,9 @@ time, so every delay in the core is counted in groups.
        resets).
    * - ``receiver.py``
      - Header check, descrambler and row-count rules of each lane receiver
-       with its erased and slip entries, the deskew with its counters, the
-       gearbox's split of every row into three groups, and the reset of each
-       domain.
+       with its erased and slip entries, the deskew with its stale markers
+       and counters, the gearbox's split of every row into three groups, and
+       the reset of each domain.
    * - ``datapath.py``
      - The arithmetic of *Eggshell-CPR plan*, section Datapath arithmetic,
        from the corrector to the coefficient registers. A group's update is
@@ -69,7 +69,12 @@ The model leaves out the crossing delays of the elastic buffers. An entry
 reaches the deskew in the line in which it is written, which is exact as long
 as the deskew only ever waits on content. That holds everywhere except around
 a reset, and the generator holds the traffic there to the rules given under
-Resets in the cases. The model also leaves out the 64-entry limit of the
+Resets in the cases. For the same reason the deskew calls a marker stale as
+soon as 24 entries have been written behind it while another lane has no
+marker. The RTL sees the level later, through the pointer synchronizers, but
+it drops the same rows as long as the lanes stay within eight blocks of each
+other, because a marker that is only late then arrives long before the 24th
+entry. The model also leaves out the 64-entry limit of the
 buffers. It raises an error when any buffer would pass 48 entries, so no
 case can overflow one.
 
@@ -243,19 +248,26 @@ does not run. ``scan_in`` is always 0, and ``scan_out`` is not read.
        rows after one, while their buffers still hold the marker entry, so
        the output restarts a marker period later.
      - REALIGN_COUNT read before each reset and in the first cycle after
-       release is one more, and STATUS shows the deskew unaligned and the
-       other lanes up. Output is exact across every reset.
+       release is one more if STATUS showed the deskew aligned before it
+       (in every reset of this run), and STATUS shows the deskew unaligned
+       and the other lanes up. Output is exact across every reset.
    * - ``errors``
-     - three marker periods of 16-QAM with header and type errors on data,
+     - four marker periods of 16-QAM with header and type errors on data,
        idle and marker blocks, ``rx_valid`` drops of 1, 2 and 8 blocks and on
        idles, gaps of exactly eight rows on every lane, extra idles, a
        20-block drop that slips and realigns, two more slips just before that
        marker row (nine missing blocks on lane 3, and on lane 2 three rows
        replaced by good idles, so the marker entry waits behind the slip
-       entry), a marker row with three faulty markers, and a final slip of
-       exactly 12 rows
-     - ERASED_COUNT 18, 16, 14, 18, SLIP_COUNT 1, 1, 1, 1, REALIGN_COUNT 2,
-       MARKER_COUNT 3 and STATUS 0x0F at the end
+       entry), a marker row with three faulty markers, and a slip of exactly
+       12 rows. The deskew stays unaligned after that slip. Lane 1 then
+       slips and is reset 30 rows later, with the slip entry still in its
+       buffer memory, and at the next marker row (12288) lane 3's marker has
+       a type error (0x78). The other three markers go stale, and 300 rows
+       follow the marker row after it.
+     - alignment, and output, from marker row 16384 on, with none of the
+       rows between. REALIGN_COUNT unchanged by the lane reset, then
+       ERASED_COUNT 18, 16, 14, 18, SLIP_COUNT 1, 2, 1, 1, REALIGN_COUNT 2,
+       MARKER_COUNT 4 and STATUS 0x1F at the end
    * - ``ctrl``
      - register accesses with the datapath idle (reset values, field widths
        and sign extension, statuses 1 to 4 with packets of up to eight
@@ -288,7 +300,7 @@ does not run. ``scan_in`` is always 0, and ``scan_out`` is not read.
      - the nine erased rows on every lane that only exactly two capture
        pulses give, and a read request taken by the core's capture pulses
 
-The eleven runs play 40,471 lines on each lane, about 120,000 core cycles
+The eleven runs play 48,989 lines on each lane, about 148,000 core cycles
 of traffic. The sign-off command's bench check runs every run in its list,
 in CI too.
 
@@ -379,11 +391,13 @@ writes are lost in a core reset and are not made again, so ``reset_core``
 runs on reset values.
 
 For a reset of lane k, only lane k goes quiet. It sends idles in place of
-its rows from about 100 rows before a marker row, the reset falls 25 lines
+its rows from its last row before the reset, the reset falls 25 lines
 after that lane's last row has arrived on every lane, and lane k stays idle
 until 48 lines after release. It then resumes with the other lanes' row
 numbering. Lane k starves the deskew, so exactly the rows up to its last one
 enter, and the other lanes' later rows are dropped once alignment is lost.
+The lane reset in ``errors`` falls while the deskew is unaligned, where no
+row enters either way.
 The expected output is the model's run over those rows followed by the rows
 from the next marker row, with no core state reset in between, so the
 coefficients, the phase and the quadrant history carry over. The first group
@@ -428,6 +442,10 @@ which check its parts against independent references and run first in CI.
    * - ``test_lane_receiver``
      - the entry types that the receiver writes for a stream with a header
        error, a dropped block, a marker row and a 12-row drop
+   * - ``test_deskew_stale_marker``
+     - a lane eight rows late aligns on the first marker row, and a lost
+       marker, on a late lane or not, makes the others stale, so the rows
+       that come out are whole rows from the second marker row on
 
 A failing test that is listed as a known miss is printed with its reason and
 does not fail the script. Any other failure does.
@@ -460,10 +478,11 @@ These stand open. Figures name the run that gave them.
   paths for it are not exercised. The model could follow the rule only with
   the buffer's exact capacity and the time at which room appears after a
   stall, which depend on the read side's head flop and the pointer
-  synchronizers. The one case that fills a buffer for certain, a lane whose
-  marker is lost while the deskew is unaligned, also sends up to 63 rows of
-  mixed marker periods before the slip entry ends it. A control mutant that
-  needs a count jump into a full buffer survives for this reason.
+  synchronizers. A marker lost while the deskew is unaligned no longer
+  fills the other lanes' buffers, because their markers go stale after 16
+  entries, so no traffic within the specification fills a buffer. A control
+  mutant that needs a count jump into a full buffer survives for this
+  reason.
 - The receiver holds a row in a one-entry register when a slip entry takes
   its write slot. A second count jump before a free slot loses that row, and
   its slip entry stands for both gaps, so SLIP_COUNT can differ by one from
@@ -483,11 +502,16 @@ These stand open. Figures name the run that gave them.
 - Mutant and coverage figures from the sign-off function checks on the
   current RTL, cases and bench with its eleven runs: 30 of 30 mutants
   caught over the design against a bar of 26, and 19 of 20 in control
-  logic against 14; 96.8% of lines and 94.7% of branches covered against
+  logic against 14; 96.9% of lines and 94.7% of branches covered against
   90 each. The control survivor needs a count jump into a full buffer (see
   above). Not reached: the saturations of the derotator (sat12), the
   corrector (yq) and the update (sat16, sat18), and the receiver's paths for
   a full buffer and for a slip entry that waits for room.
+- The stale-marker rule hides a read side that runs on through its lane
+  reset from ``reset_lane``, because the old marker entry that it reads
+  again is now dropped as stale. Only the slip entry that ``errors`` leaves
+  in lane 1's buffer memory before its reset catches that mutant, through
+  SLIP_COUNT_1, and the other lanes have no such test.
 - The specification gives no control response latency, so a counter read
   while groups flow is checked only as a range.
 - CONTROL and LMS_STEP are changed only with the datapath idle. Which group

@@ -129,8 +129,21 @@ def errors():
     builder.drop_before(3, 4096, 9)
     builder.idles_for_rows(2, 4093, 3)
 
-    # slip of a multiple of four rows, not realigned
+    # slip of a multiple of four rows
     builder.drop_row_span(0, 8260, 12)
+
+    # Still unaligned, lane 1 slips and is reset 30 rows later. Its buffer memory
+    # then holds the slip entry, which a read side left running would count again.
+    builder.send_until(9031)
+    builder.drop_blocks(1, 9000, 20)
+    trigger = max(builder.row_line[lane][9030] for lane in range(LANES)) + DRAIN_LINES + 1
+    builder.reset("lane", trigger, LANE_RESET_LINES, 1)
+    builder.silence(1, trigger + LANE_RESET_LINES + RESTART_LINES)
+
+    # Lane 3's marker is lost while the deskew is still unaligned.
+    # The other three markers go stale, and every lane aligns a marker period later.
+    builder.send_until(4 * 4096 + 300)
+    builder.marker_type_error(3, 3 * 4096, 0x78)
     return builder, setup
 
 

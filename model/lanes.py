@@ -251,6 +251,10 @@ class LinkBuilder:
         valid, block = self.lines[lane][line]
         self.lines[lane][line] = (valid, (block & ~3) | header)
 
+    def set_type(self, lane, line, block_type):
+        valid, block = self.lines[lane][line]
+        self.lines[lane][line] = (valid, (block & ~(0xFF << 2)) | (block_type << 2))
+
     def header_error(self, lane, row, header=0b00):
         self.set_header(lane, self.row_line[lane][row], header)
 
@@ -259,9 +263,11 @@ class LinkBuilder:
         if header is not None:
             self.set_header(lane, line, header)
         if block_type is not None:
-            valid, block = self.lines[lane][line]
-            self.lines[lane][line] = (valid, (block & ~(0xFF << 2)) | (block_type << 2))
+            self.set_type(lane, line, block_type)
         return line
+
+    def marker_type_error(self, lane, row, block_type):
+        self.set_type(lane, self.row_line[lane][row], block_type)
 
     def marker_lane_error(self, lane, row, wrong_lane):
         line = self.row_line[lane][row]

@@ -9,6 +9,13 @@ from lanes import (HEADER_CONTROL, HEADER_DATA, LANES, MASK_64, TYPE_IDLE, TYPE_
 DATA, ERASED, MARKER, SLIP = 0, 1, 2, 3
 MAX_GAP = 8
 
+# While unaligned, a marker with this many entries behind it is stale if
+# another lane still has no marker. The model tests this before any crossing
+# delay. That gives the same rows as long as lane skew stays at eight blocks
+# or less and no buffer fills, because a marker that is only late then comes
+# long before the 24th entry.
+STALE_ENTRIES = 24
+
 # The elastic buffers hold 64 entries. The model reads with no crossing
 # delay, so it keeps a margin below that.
 BUFFER_LIMIT = 48
@@ -118,7 +125,12 @@ class Deskew:
                         if buffer.popleft()[0] == SLIP:
                             self.slip_count[lane] = self.bump(self.slip_count[lane])
                 if not all(self.buffers):
-                    return out
+                    stale = [buffer for buffer in self.buffers if len(buffer) > STALE_ENTRIES]
+                    if not stale:
+                        return out
+                    for buffer in stale:
+                        buffer.popleft()
+                    continue
                 for buffer in self.buffers:
                     buffer.popleft()
                 self.aligned = True

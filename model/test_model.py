@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from datapath import DISTANCE_SHIFT, LEVELS, SINE_TABLE, Datapath, decide, folded_distance, point_label, quadrant, sin_cos
 from lanes import LinkBuilder, SymbolSource, descramble, row_count_of, scramble
-from receiver import DATA, ERASED, MARKER, SLIP, LaneReceiver
+from receiver import DATA, ERASED, MARKER, SLIP, Deskew, LaneReceiver
 
 FINE_STEP = 4
 
@@ -155,6 +155,47 @@ def check_lane_receiver(expected_kinds=RECEIVER_KINDS):
             assert (lane, tuple(symbols)) in builder.truth
 
 
+# Deskew
+
+def check_deskew_markers(lost_lane, late_lane, delay=8):
+    # Rows 0 to 59 with marker rows at 0 and 40, one lane's entries arriving
+    # some rows after the others'. The lost lane has an erased entry in place
+    # of its first marker. Every symbol holds its row number, so a row made of
+    # entries from different rows shows. Gives the step at which the deskew
+    # aligned and the row numbers found in each row that came out.
+    deskew = Deskew()
+    aligned_at = None
+    values = []
+    for step in range(60 + delay):
+        for lane in range(4):
+            row = step - (delay if lane == late_lane else 0)
+            if not 0 <= row < 60:
+                continue
+            kind = MARKER if row % 40 == 0 else DATA
+            if lane == lost_lane and row == 0:
+                kind = ERASED
+            deskew.buffers[lane].append((kind, [(row, 0)] * 3 if kind == DATA else None, row & 3))
+
+        was_aligned = deskew.aligned
+        for symbols, _, _ in deskew.groups():
+            values.extend(i_value for i_value, _ in symbols)
+        if deskew.aligned and not was_aligned:
+            aligned_at = step
+    return aligned_at, [set(values[first:first + 12]) for first in range(0, len(values), 12)]
+
+
+def check_deskew():
+    # A lane eight rows late aligns on the first marker row, and all 58 data rows come out.
+    assert check_deskew_markers(None, 3) == (8, [{row} for row in range(1, 60) if row != 40])
+
+    # A lost marker leaves the others stale, so the lanes align on the second
+    # marker row and only rows 41 to 59 come out.
+    last = [{row} for row in range(41, 60)]
+    assert check_deskew_markers(3, None) == (40, last)
+    assert check_deskew_markers(0, 2) == (48, last)
+    assert check_deskew_markers(3, 3) == (48, last)
+
+
 def test_scrambler():
     check_scrambler()
 
@@ -181,6 +222,10 @@ def test_phase_tracking_two_fine_steps():
 
 def test_lane_receiver():
     check_lane_receiver()
+
+
+def test_deskew_stale_marker():
+    check_deskew()
 
 
 # The plan's interpolation floors q, which biases the estimate toward the

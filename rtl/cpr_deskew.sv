@@ -1,5 +1,7 @@
 // Deskew. While unaligned it drops entries from each lane until every head is a
-// marker, then takes that marker row and is aligned. While aligned it takes one
+// marker, then takes that marker row and is aligned. A marker that waits with 24
+// or more entries behind it while another lane has none at its head is stale, so
+// we drop it as well and align at the next marker row. While aligned it takes one
 // entry from every lane together and sorts the row into data, marker or bad, and a
 // bad row or a lane leaving reset ends alignment. After each alignment data rows
 // wait until every buffer holds WATERMARK entries, so that later gaps on a lane
@@ -31,6 +33,7 @@ module cpr_deskew #(
   localparam logic [1:0] ENTRY_ERASED = 2'd1;
   localparam logic [1:0] ENTRY_MARKER = 2'd2;
   localparam logic [1:0] ENTRY_SLIP = 2'd3;
+  localparam int STALE_LEVEL = 24;
 
   // Head fields
   logic [3:0][1:0] head_type;
@@ -64,6 +67,17 @@ module cpr_deskew #(
   assign data_row = all_valid && counts_equal && !(|head_is_marker) && !(|head_is_slip);
   assign bad_row = all_valid && !marker_row && !data_row;
 
+  // Stale markers
+  // The level compare is registered to keep the pointer subtraction off the pop
+  // path. A head is valid only two cycles after its read, so the flag always
+  // belongs to the current head and can only lag behind a growing queue.
+  logic [3:0] marker_head;
+  logic [3:0] long_queue;
+  logic [3:0] stale_marker;
+
+  assign marker_head = head_valid & head_is_marker;
+  assign stale_marker = marker_head & long_queue;
+
   // Row decisions
   logic filling;
   logic start_pending;
@@ -79,14 +93,16 @@ module cpr_deskew #(
   assign take_row = aligned && !lane_lost && (take_data || marker_row || bad_row);
   assign lose_alignment = lane_lost || (aligned && bad_row);
 
-  // Unaligned lanes drop everything up to a marker
+  // Unaligned lanes drop everything up to a marker. The last branch runs only
+  // while some lane shows no marker at its head, so a long queue there is enough
+  // to call a marker stale.
   always_comb begin
     if (aligned) begin
       head_pop = {4{take_row}};
     end else if (align_now) begin
       head_pop = 4'b1111;
     end else begin
-      head_pop = head_valid & ~head_is_marker;
+      head_pop = (head_valid & ~head_is_marker) | stale_marker;
     end
   end
 
@@ -96,6 +112,7 @@ module cpr_deskew #(
       filling <= 1'b0;
       start_pending <= 1'b0;
       level_ok <= 1'b0;
+      long_queue <= 4'd0;
       row_valid <= 1'b0;
       row_start <= 1'b0;
       erased_event <= 4'd0;
@@ -125,6 +142,10 @@ module cpr_deskew #(
                && (head_level[1] >= 7'(WATERMARK))
                && (head_level[2] >= 7'(WATERMARK))
                && (head_level[3] >= 7'(WATERMARK));
+
+      for (int k = 0; k < 4; k++) begin
+        long_queue[k] <= head_level[k] >= 7'(STALE_LEVEL);
+      end
 
       if (take_data) begin
         row_valid <= 1'b1;

@@ -784,6 +784,8 @@ module eggshell_cpr_tb;
   task automatic run_events();
     logic [31:0] value;
     logic [31:0] realign_before;
+    logic [31:0] status_before;
+    logic [31:0] realign_step;
     for (int i = 0; i < event_count; i++) begin
       logic [3:0]  kind;
       int          reference;
@@ -795,8 +797,11 @@ module eggshell_cpr_tb;
       hold = int'(event_list[i][31:0]);
 
       if (kind == 4'd2) begin
+        // A lane reset counts a loss of alignment only if the deskew was aligned.
         wait (int'(lane_driven[reference]) >= trigger - 12);
+        read_register(RegStatus, status_before);
         read_register(RegRealignCount, realign_before);
+        realign_step = 32'(status_before[4]);
         if (int'(lane_driven[reference]) >= trigger) fail("REALIGN_COUNT read ran into the lane reset");
         wait (int'(lane_driven[reference]) >= trigger);
         lane_reset_request[reference] = 1'b1;
@@ -805,9 +810,9 @@ module eggshell_cpr_tb;
         wait (int'(lane_driven[reference]) >= trigger + hold);
         lane_release_request[reference] = 1'b1;
         receive("REALIGN_COUNT read in the first cycle after a lane reset", 0, value);
-        if (value !== realign_before + 1)
+        if (value !== realign_before + realign_step)
           fail($sformatf("REALIGN_COUNT after lane %0d reset read %0d, expected %0d", reference, value,
-                         realign_before + 1));
+                         realign_before + realign_step));
         receive("STATUS read after a lane reset", 0, value);
         if (value[4] !== 1'b0) fail($sformatf("STATUS %h after lane %0d reset shows the deskew aligned", value, reference));
         for (int k = 0; k < 4; k++) begin
