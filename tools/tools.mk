@@ -111,3 +111,8 @@ equiv: $(EQUIV_NETLIST)
 	cd $$dir; status=0; $(EQUIV) --config job.yaml > equiv.log 2>&1 || status=$$?; \
 	grep -E 'Verdict' equiv.log || tail -n 20 equiv.log; \
 	exit $$status
+
+# Layout
+# Settings that only laypnr has, which flow/setup.tcl sources in every stage
+PNR_HOOK := tools/pnr_hook.tcl
+export PNR_HOOK
