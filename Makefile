@@ -14,9 +14,14 @@ include tools/tools.mk
 
 NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/func.sdc
-export PLATFORM_DIR NETLIST SDC
+SHIFT_SDC ?= constraints/shift.sdc
+export PLATFORM_DIR NETLIST SDC SHIFT_SDC
+
+# The project's own checks of the targets that sign-off does not measure
+include checks.mk
 
 .PHONY: all synth floorplan place ci equiv-place ci-place check-place check-floorplan ir picture clean-layout FORCE
+.PHONY: cts route final views route-picture signoff signoff-run signoff-checks clean-route
 
 all: place
 
@@ -35,7 +40,7 @@ FORCE:
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
-COMMON := flow/setup.tcl flow/settings.tcl
+COMMON := flow/setup.tcl flow/settings.tcl $(PNR_HOOK)
 
 define stage
 $(RESULTS_DIR)/$(1).odb: $(call stamp,$(COMMON) $(3)) $(if $(2),$(call stamp,$(RESULTS_DIR)/$(2).odb))
@@ -53,6 +58,16 @@ $(eval $(call stage,2_6_pins,2_5_pdn,flow/pins.tcl,pins))
 $(eval $(call stage,3_1_global_place,2_6_pins,flow/global_place.tcl flow/timing.tcl $(SDC),global_place))
 $(eval $(call stage,3_2_scan_stitch,3_1_global_place,flow/scan_stitch.tcl flow/timing.tcl $(SDC),scan_stitch))
 $(eval $(call stage,3_3_place,3_2_scan_stitch,flow/detail_place.tcl flow/timing.tcl $(SDC),detail_place))
+
+# Stages behind the clock tree time both modes at both corners.
+TIMED := flow/scenes.tcl flow/reports.tcl $(SDC) $(SHIFT_SDC)
+$(eval $(call stage,4_1_cts,3_3_place,flow/clock_tree.tcl flow/timing.tcl flow/reports.tcl $(SDC),clock_tree))
+$(eval $(call stage,4_2_repair,4_1_cts,flow/repair.tcl $(TIMED),repair))
+$(eval $(call stage,5_1_global_route,4_2_repair,flow/global_route.tcl $(TIMED),global_route))
+$(eval $(call stage,5_2_detail_route,5_1_global_route,flow/detail_route.tcl $(TIMED),detail_route))
+$(eval $(call stage,5_3_eco,5_2_detail_route,flow/eco.tcl $(TIMED),eco))
+$(eval $(call stage,5_4_fill,5_3_eco,flow/fill.tcl,fill))
+$(eval $(call stage,6_final,5_4_fill,flow/final.tcl $(TIMED),final))
 
 floorplan: $(RESULTS_DIR)/2_6_pins.odb
 
@@ -89,5 +104,97 @@ $(RESULTS_DIR)/3_3_place.png: $(RESULTS_DIR)/3_3_place.odb flow/picture.tcl
 	DEF=$(RESULTS_DIR)/3_3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(RESULTS_DIR)/logs/picture.log
 
+cts: $(RESULTS_DIR)/4_2_repair.odb
+
+route: $(RESULTS_DIR)/5_4_fill.odb
+
+final: $(RESULTS_DIR)/6_final.gds
+
+# GDS
+# The cells' layouts are merged into the routed DEF with the platform's layer map. KLayout reads a
+# run-time copy of the platform's technology file, whose LEF paths are made absolute.
+GDS_DIR := $(RESULTS_DIR)/gds
+PYTHON_EXE ?= python3
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/stream_gds.py
+	@mkdir -p $(GDS_DIR)
+	$(PYTHON_EXE) flow/stream_gds.py --def $(RESULTS_DIR)/6_final.def --platform $(PLATFORM_DIR) \
+	  --work $(GDS_DIR) --out $@ 2>&1 | tee $(RESULTS_DIR)/logs/6_final_gds.log
+
+# Picture of the routed layout
+route-picture: $(RESULTS_DIR)/6_final.png
+
+$(RESULTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.odb flow/routed_picture.tcl
+	DEF=$(RESULTS_DIR)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/routed_picture.tcl 2>&1 | tee $(RESULTS_DIR)/logs/route_picture.log
+
+# Hand-off views
+# The timing models come from the functional constraints without their driving cells, one corner a
+# session, because a model counts the clock port's driver into every arc and takes the last corner's
+# clock-to-output where several are loaded.
+VIEWS := $(RESULTS_DIR)/views
+VIEW_CORNERS := slow fast
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS_DIR)/6_final.v $@
+
+$(VIEWS)/$(DESIGN)_%.spef: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS_DIR)/6_final_$*.spef $@
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: $(RESULTS_DIR)/6_final.odb flow/abstract.tcl flow/abstract_lef.py
+	@mkdir -p $(@D)
+	STAGE_IN=$(RESULTS_DIR)/6_final LEF_OUT=$(VIEWS)/abstract.lef \
+	  $(PNR) -exit -no_init flow/abstract.tcl 2>&1 | tee $(RESULTS_DIR)/logs/abstract.log
+	python3 flow/abstract_lef.py --lef $(VIEWS)/abstract.lef --def $(RESULTS_DIR)/6_final.def \
+	  --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $@ 2>&1 | tee -a $(RESULTS_DIR)/logs/abstract.log
+
+$(VIEWS)/model_func.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_final.odb $(VIEWS)/model_func.sdc flow/timing_model.tcl
+	STAGE_IN=$(RESULTS_DIR)/6_final CORNER=$* MODEL_SDC=$(VIEWS)/model_func.sdc MODEL_OUT=$@ \
+	  $(PNR) -exit -no_init flow/timing_model.tcl 2>&1 | tee $(RESULTS_DIR)/logs/timing_model_$*.log
+
+# Sign-off
+# A clean rebuild of every stage to GDS and the views, then the sign-off command and the project's own
+# checks. Those checks join by adding their targets to SIGNOFF_CHECKS.
+SIGNOFF_CHECKS ?=
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+signoff:
+	rm -rf $(RESULTS_DIR)
+	$(MAKE) views route-picture
+	$(MAKE) -k signoff-run signoff-checks
+
+signoff-run:
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+
+# The list is read when the recipe runs, so a make include that adds to it may come before or after this.
+signoff-checks:
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS),@echo "no project checks in SIGNOFF_CHECKS"; exit 1)
+
 clean-layout:
 	rm -rf $(RESULTS_DIR)/2_* $(RESULTS_DIR)/3_* $(STAMPS)
+
+clean-route:
+	rm -rf $(RESULTS_DIR)/4_* $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_* $(GDS_DIR) $(VIEWS)

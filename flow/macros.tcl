@@ -86,9 +86,9 @@ set regfile_height [microns [[[ord::get_db] findMaster fakeregfile_64x64] getHei
 dict for {lane inst} $lane_buffers {
   set band_top [expr {$core_y1 - $lane * $band}]
   if {$lane < 2} {
-    place $inst $core_x0 [expr {$band_top - $band}] MY up
+    place $inst $core_x0 [expr {$band_top - $band + $macro_gap / 2}] MY up
   } else {
-    place $inst $core_x0 [expr {$band_top - $regfile_height}] MY down
+    place $inst $core_x0 [expr {$band_top - $regfile_height - $macro_gap / 2}] MY down
   }
 }
 
@@ -100,7 +100,7 @@ set ram_height [microns [[[ord::get_db] findMaster fakeram_32x46] getHeight]]
 set x [expr {$core_x0 + round($raw_column_x * $core_width / 0.054) * 0.054}]
 set top [expr {$core_y0 + $core_height / 2 + 2 * $ram_height}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $raw_samples] {
-  set top [place $inst $x [expr {$top - $ram_height}] MY down]
+  set top [expr {[place $inst $x [expr {$top - $ram_height}] MY down] - $macro_gap}]
 }
 
 # Symbol delay
@@ -110,7 +110,8 @@ set east_x [expr {$core_x1 - round(($delay_east_strip + $ram_width) / 0.054) * 0
 foreach bank {0 1} x [list [expr {$east_x - $ram_width}] $east_x] orientation {R0 MY} {
   set top [expr {$core_y0 + $core_height / 2 + 1.5 * $ram_height}]
   foreach slice {0 1 2} {
-    set top [place [dict get $symbol_delay $bank $slice] $x [expr {$top - $ram_height}] $orientation down]
+    set top [expr {[place [dict get $symbol_delay $bank $slice] $x [expr {$top - $ram_height}] $orientation down] \
+      - $macro_gap}]
   }
 }
 

@@ -18,6 +18,9 @@ set raw_column_x 0.29
 set delay_east_strip 5.4
 set macro_row_halo_x 0.324
 set macro_row_halo_y 0.27
+# Stacked macros stand two M4 pitches apart. Abutted, the supply stripe along one macro's bottom edge
+# breaks the M4 spacing to the obstruction of the macro below.
+set macro_gap 0.096
 
 # taps
 set tap_distance 25
@@ -45,3 +48,37 @@ set scan_chains 16
 set lane_chains 4
 set chain_balance 0.10
 set scan_excluded {*u_clock_mux* *u_reset_sync*}
+
+# scan enable tree
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_leaf_fanout 40
+set scan_enable_branch_fanout 16
+
+# clock trees, ps and um
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_skew_target 50
+set memory_arrival_window 10
+
+# timing repair, ps
+set setup_margin 10
+set hold_margin 10
+
+# global route
+set routing_adjustment 0.25
+set routed_setup_margin 5
+
+# detailed route
+set route_iterations 64
+
+# repairs on the routed database, ps
+set eco_hold_margin 3
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# reports: ports whose budgets count from the mean clock arrival at their registers
+set mean_budget_ports {sym_out_* ctrl_*}

@@ -34,6 +34,12 @@ if {[info exists ::env(STAGE_IN)]} {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# Settings that only the layout tool has, from the tools folder
+set clock_tree_options {}
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
+
 proc save_stage {} {
   write_db $::env(STAGE_OUT).odb
   write_def $::env(STAGE_OUT).def

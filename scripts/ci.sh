@@ -44,6 +44,9 @@ step "sign-off function checks" signoff_step build/signoff/ci_function --only lo
 step "synthesis" make synth
 step "layout through placement and its checks" make ci-place
 step "equivalence of the placed netlist" make equiv-place
+step "SLVT share of the synthesized netlist" make check-slvt-synth
+step "four-state run with no unknown control output after reset" make check-xprop
+step "scan shift and capture through every chain of the placed netlist" make check-scan
 step "sign-off early checks on the placed design" signoff_step build/signoff/ci_early --early build/eggshell_cpr/3_3_place.def
 
 echo
