@@ -40,14 +40,23 @@ class Check:
 
 def read_settings(path, check):
     settings = {}
+    pending = ""
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         line = line.strip()
-        if not line or line.startswith("#"):
+        if not pending and (not line or line.startswith("#")):
             continue
+
+        # a braced list may run over several lines
+        line = f"{pending} {line}".strip() if pending else line
+        if line.count("{") > line.count("}"):
+            pending = line
+            continue
+        pending = ""
         match = re.fullmatch(r"set (\w+) (\S+|\{[^}]*\})", line)
         check.expect(match is not None, f"settings line {number} not understood: {line}")
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
+    check.expect(not pending, f"settings end inside a braced list: {pending}")
     return settings
 
 
