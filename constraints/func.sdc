@@ -99,8 +99,8 @@ foreach chain {4 5 6 7 8 9 10 11 12 13 14 15} {
 # Reset pins
 set reset_pins [get_ports {core_rst_n lane*_rst_n}]
 # A reset pin is asserted asynchronously. It clears its own synchronizer, and
-# the assertion passes on through the clear to the synchronous resets behind
-# it. Every path from the pin is held to the crossing limit.
+# the assertion passes on through the clear to the synchronizer's last stage,
+# which retimes it. Every path from the pin is held to the crossing limit.
 set_max_delay 800 -ignore_clock_latency -from $reset_pins
 # No hold check, because the pin has no clock and the synchronizer releases
 # the reset on its own clock.
@@ -126,7 +126,7 @@ set_max_delay 800 -ignore_clock_latency -from $read_pointer -to $read_first_stag
 set_false_path -hold -from $read_pointer -to $read_first_stage
 
 # Reset status between domains
-set lane_state [get_cells {u_reset_ctrl.g_lane*.u_reset_sync_lane.stage2*}]
+set lane_state [get_cells {u_reset_ctrl.g_lane*.u_reset_sync_lane.stage3*}]
 set lane_state_sync [get_cells {u_reset_ctrl.g_lane*.u_reset_sync_lane_status.stage* u_reset_ctrl.g_lane*.lane_seen_stage[0]*}]
 set read_state [get_cells {u_reset_ctrl.g_lane*.read_running*}]
 set read_state_sync [get_cells {u_reset_ctrl.g_lane*.u_reset_sync_read_status.stage* u_reset_ctrl.g_lane*.read_seen_stage[0]*}]

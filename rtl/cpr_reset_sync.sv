@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release on the clock
+// Reset synchronizer: the reset is taken in asynchronously and leaves on the clock
 module cpr_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -8,6 +8,7 @@ module cpr_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic stage3;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -19,7 +20,14 @@ module cpr_reset_sync (
     end
   end
 
+  // Every flop behind this one has a synchronous reset, so the assertion is
+  // retimed too. Without this stage the clear of stage2 would reach their
+  // inputs at any moment of the cycle.
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+  end
+
   // Scan bypass
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  assign rst_n_out = scan_mode ? rst_n_in : stage3;
 
 endmodule
