@@ -74,3 +74,28 @@ input_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# Bits [19:8] of a request header are reserved, and no register is wider
+# than 18 bits, so bits 18 and 19 of the request word are never read.
+[[allow]]
+what = "unread_input"
+names = ["ctrl_in_data[18]", "ctrl_in_data[19]"]
+reason = "reserved header bits that no register's data word reaches"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_elastic_buffer.rd_gray", "g_lane[*].u_elastic_buffer.wr_gray"]
+reason = "Gray-coded elastic buffer pointers, one bit changing per step, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane*_rst_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously into their own reset synchronizers and retimed by the last stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.g_lane[*].read_running", "u_reset_ctrl.g_lane[*].u_reset_sync_lane.stage3"]
+modes = ["func"]
+reason = "reset state of the other domain of an elastic buffer, through a reset synchronizer and two more flops"
