@@ -25,9 +25,14 @@ def main():
     # The platform's file names its LEF relative to the folder of the DEF, so the copy gets an absolute
     # path. Without it the vias are lost with only a warning.
     platform = os.path.abspath(args.platform)
-    tech_lef = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
+    # The cell and macro abstracts give the reader each master's outline, without which a flipped
+    # instance lands one row off its place.
+    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    lefs += [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
+    lefs += [os.path.join(platform, "lef", name + ".lef") for name in args.black_boxes.split(",")]
+    entries = "".join("<lef-files>%s</lef-files>" % lef for lef in lefs)
     text = open(os.path.join(platform, "KLayout", "asap7.lyt")).read()
-    text, count = re.subn(r"<lef-files>[^<]*</lef-files>", "<lef-files>%s</lef-files>" % tech_lef, text)
+    text, count = re.subn(r"<lef-files>[^<]*</lef-files>", entries, text)
     if count != 1:
         sys.exit("the platform's technology file names %d LEF entries, expected one" % count)
     text = re.sub(r"<base-path>[^<]*</base-path>", "<base-path>%s</base-path>" % os.path.abspath(args.work), text)
@@ -40,6 +45,14 @@ def main():
     # Routed design, then the cells
     layout = db.Layout()
     layout.read(args.def_file, tech.load_layout_options)
+
+    # The abstracts' own shapes give way to the cells' layouts, vias and fill aside, and the
+    # macros without a layout stay empty black boxes.
+    top_index = layout.cell(args.top).cell_index()
+    black_boxes = set(args.black_boxes.split(","))
+    for cell in layout.each_cell():
+        if cell.cell_index() != top_index and not cell.name.startswith("VIA") and not cell.name.endswith("_DEF_FILL"):
+            cell.clear()
     cells = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
     if not cells:
         sys.exit("no cell layouts in %s/gds" % platform)
@@ -52,7 +65,6 @@ def main():
     top = out.create_cell(args.top)
     top.copy_tree(layout.cell(args.top))
 
-    black_boxes = set(args.black_boxes.split(","))
     empty = [cell.name for cell in out.each_cell() if cell.is_empty() and cell.name not in black_boxes]
     if empty:
         sys.exit("cells without a layout: %s" % " ".join(sorted(empty)))
