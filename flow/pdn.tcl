@@ -43,9 +43,13 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
-# The M4 supply stripes of each memory join the M5 straps that cross it.
+# The M4 supply stripes of each memory join M5 straps five times denser than the core's, because one
+# core strap across a 6 um wide memory carried all of its current and left the memories 1.9 points of
+# drop below the cells beside them (sign-off ir on the first routed layout).
 define_pdn_grid -name memories -macro -default -voltage_domains CORE
+add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

@@ -33,6 +33,7 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
+set macro_m5_pitch 1.08
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
