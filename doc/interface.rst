@@ -430,9 +430,11 @@ Requests that meet
 Resets
 ------
 
-Each reset pin is asserted asynchronously and released through its own
-synchronizer. It must be held low for at least eight cycles of its own
-clock and of ``core_clk``.
+Each reset pin may be asserted asynchronously. Its own synchronizer takes
+both the assertion and the release onto its clock, so the reset acts about
+three cycles after the pin falls and ends about three cycles after it
+rises. It must be held low for at least eight cycles of its own clock and
+of ``core_clk``.
 
 .. list-table::
    :header-rows: 1

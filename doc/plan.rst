@@ -447,10 +447,13 @@ that no stall gate reaches, so a held group is never taken twice.
 Resets
 ~~~~~~
 
-Each domain has its own reset pin, asserted asynchronously and released
-through a ``cpr_reset_sync`` of two flops on its own clock. All other flops
-use synchronous resets, because ASAP7 has no scan flop with an asynchronous
-reset. In scan mode the synchronizers are bypassed so that the reset pins
+Each domain has its own reset pin, which may be asserted asynchronously.
+It goes through a ``cpr_reset_sync`` on its own clock: two flops cleared by
+the pin and released in turn, then a plain third flop. All other flops use
+synchronous resets, because ASAP7 has no scan flop with an asynchronous
+reset, so the third flop retimes the assertion as well as the release.
+Without it the clear of the second flop would reach every synchronous reset
+of the domain at any moment of the cycle. In scan mode the synchronizers are bypassed so that the reset pins
 act directly.
 
 Each elastic buffer has a reset handshake between its two sides, in
