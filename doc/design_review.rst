@@ -69,8 +69,8 @@ First review
      - A glitch-free switch per clock moves to ``scan_clk`` on ``scan_en``,
        with each enable changed only while its own clock is low.
        ``scan_mode`` is static.
-     - scan shift simulation through every chain, with a switch test
-       while the functional clock runs
+     - the project's scan check, which shifts through every chain and
+       captures while the functional clocks run
    * - 6
      - Four elastic buffer macros (8.36 x 28 um) do not fit a 97 um west
        edge, and turned sideways their M4 supply stripes break.
@@ -145,8 +145,9 @@ Second review
      - Each clock switch has a capture controller. With ``scan_clk`` held
        low, a fall of ``scan_en`` closes the scan path, and exactly two
        functional pulses pass through a gate before it closes again.
-     - scan simulation with load, capture and unload (not built yet);
-       the clock switch's own directed test
+     - bench ``scan``; the project's scan check (load, capture and
+       unload through all 16 chains of the final netlist, counting the
+       pulses at every clock switch)
    * - 14
      - The data block after a lost or errored block was descrambled with
        the wrong history and passed as good, because its row count still

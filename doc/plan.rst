@@ -754,3 +754,14 @@ data and clock together.
      - 2 ns each way in shift, from the mean arrival of ``scan_clk``
      - the specification gives no budget, so the chains get a fifth of the
        scan period
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 79052e7, after the first whole sign-off
+called for the reset synchronizers' third stage. From there on an RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit. The synthesized netlist of the frozen RTL (48,606
+cells in the second whole sign-off) gives, at 52% starting utilization and
+1.6:1, a core of 106.056 x 170.640 um inside a die of 109.512 x 172.800 um.
+

@@ -494,7 +494,9 @@ These stand open. Figures name the run that gave them.
   does, are not specified, so the bench does not test them.
 - The shift part of ``scan`` checks nothing while ``scan_clk`` runs, and the
   reset bypass is seen only through the functional reset that follows. The
-  scan shift simulation through every chain is not in the project yet.
+  project's scan check (``make check-scan``) shifts through every chain of
+  the stitched netlist and counts the capture pulses there; the bench's RTL
+  has no chains.
 - A mutant that keeps the symbol delay's read capture gate always on shows
   no effect with the memory models, which hold their output. A mutant of the
   gearbox's run-length reset moves only where bubbles fall, which no port
@@ -522,12 +524,15 @@ These stand open. Figures name the run that gave them.
 - Whether a core reset also resets the lane receivers is not observed. The
   model keeps them running, and ``reset_core`` is built so that either
   choice gives the same output.
-- The testbench has run on the RTL only. No gate-level run is recorded yet.
-- The short four-state simulation with no unknown control output after
-  reset is not yet a script of the project. The bench checks the same
-  outputs for unknown values in every run, which counts only under a
-  four-state simulator.
+- The bench runs on the RTL and, in sign-off's gate-level check, on the
+  synthesized and the final netlist from three random starts and from all
+  ones; all runs passed in the second whole sign-off.
+- The four-state check (``make check-xprop``) resets and clocks the RTL in
+  the four-state simulator for about 2,200 core cycles with three resets,
+  and checks only the control and symbol valid outputs, not the data.
 - The equivalence check does not cover glitches on clocks and resets or the
   crossings. Those are left to the sign-off crossing check.
-- The skew of each Gray pointer bus at both corners, which the
-  specification's acceptance asks for, has no report in the project yet.
+- The Gray pointer report (``make check-gray``) measures each pointer bit
+  from its launching flop's clock pin to the first synchronizer stage, so
+  the skew it gives leaves out the clock trees on both sides, as the
+  crossing bound does.

@@ -4,7 +4,10 @@ Runs
 One line for each run that decided something. Timing is at SS with 5% OCV
 and the SDC's uncertainties; before the clock tree the clocks are ideal.
 WNS and TNS are for ``core_clk`` (the lane clocks have over 1 ns of slack in
-every run so far), hold is the worst hold slack of any clock. Overflow is
+every run so far), hold is the worst hold slack of any clock. The figures
+that sign-off compares in later runs are in ``signoff.csv``, which
+``signoff run signoff/eggshell_cpr.toml --record`` wrote in the second
+whole run. Overflow is
 the global router's; DRC is the router's marker count.
 
 .. list-table::
@@ -60,3 +63,23 @@ the global router's; DRC is the router's marker count.
      -
      - 53,920
      - 7,997.4
+   * - first whole sign-off (:doc:`route`, :doc:`signoff_first`)
+     - 0404510
+     - GDS, whole sign-off
+     - +18.8 (sign-off, worst mode and corner)
+     - 0
+     - +8.7
+     - none
+     - 0 router markers; 30 deck rules failed (GDS misplaced)
+     - 57,482
+     - 8,286.5
+   * - second whole sign-off (:doc:`signoff_second`)
+     - 0d708d4
+     - GDS, whole sign-off
+     - +22.5 (sign-off, worst mode and corner)
+     - 0
+     - +4.5
+     - none
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 58,191
+     - 8,359.3

@@ -7,34 +7,37 @@ phase noise by blind phase search before the FEC decoder. It is hardened in
 ASAP7 as one flat block, `eggshell_cpr`, running at 1.1 GHz with about 50,000
 cells and 14 SRAM macros.
 
-<img src="runs/eggshell_cpr_place.png" width="240" alt="Placed layout of eggshell_cpr">
+<img src="runs/eggshell_cpr_route.png" width="240" alt="Routed layout of eggshell_cpr">
 
-Eggshell-CPR is not signed off.
+Eggshell-CPR is not signed off: the last whole sign-off run failed one
+check (crossings), and the project's own clock check misses the core
+clock's insertion delay at SS. Both stand in `signoff/pending`.
 
 ## Targets
 
-Timing is at SS, 0.63 V, 100 C with 5% OCV. Placement figures use ideal
-clocks; nothing is routed yet. The runs are described in `runs/`.
+Measured on the second whole sign-off, a clean rebuild of 0d708d4
+(`runs/signoff_second.rst`), unless another run is named. Timing is at SS
+(0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and
+extracted parasitics, in both modes.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 4 symbols per valid core cycle | 4 (3.93 symbols per cycle overall) | bench `workload`, sign-off function checks at 8b658e3 |
-| Corrector loop, 27 groups | at most 32 cycles | 31 cycles in every run | same |
-| Lane skew and clock offset | 8 blocks, +/-200 ppm, no lost or repeated symbol | none lost or repeated | bench `skew_ppm`, same |
-| Size | about 50,000 cells | 48,699 at synthesis, 53,920 placed | CI placement at faba1d0 |
-| `core_clk` setup at 909 ps | slack of 0 or more | +11.3 ps | CI placement at faba1d0 |
-| Hold, SS and FF | slack of 0 or more | -8.7 ps at SS (ideal clocks, before repair); FF not yet measured | same |
-| Lane clock setup at 2,726 ps | slack of 0 or more | +1,084 ps or more | same |
-| Gray pointer buses | 800 ps delay, 300 ps skew, both corners | not yet measured | |
-| Clock skew | 80 ps in each domain | not yet measured (no tree) | |
-| Insertion delay | 350 ps on each clock | not yet measured (no tree) | |
-| Port budgets | lane inputs 1.2/0.15 ns, outputs 400 ps, control 450 ps | constraints pass sign-off's early checks; slack not yet measured | CI early sign-off at faba1d0 |
-| SLVT share | at most 32% of cells | 11.2% at synthesis | trial synthesis at 9 test phases |
-| Outline | about 1.6:1 | 1.61:1, core 106.056 x 170.640 um | CI placement at faba1d0 |
-| Starting utilization | 52% | 51.8% (53.1% placed) | same |
-| Static IR drop | 3% per rail | 1.93% VDD, 1.89% VSS at 6 W/mm2 on the placed grid | same |
-| Routing layers | M1 to M7, one M7 track in three free, power on M8 and M9 | set in the flow; not routed yet | |
-| Both modes closed | functional and scan shift | not yet | |
+| Target | Limit | Measured |
+|---|---|---|
+| Throughput | 4 symbols per valid core cycle | 4 (3.93 symbols per cycle overall, bench `workload`) |
+| Corrector loop, 27 groups | at most 32 cycles | 31 cycles in every bench run |
+| Lane skew and clock offset | 8 blocks, +/-200 ppm, no lost or repeated symbol | none lost or repeated (bench `skew_ppm`) |
+| Size | about 50,000 cells | 48,606 synthesized, 55,340 placed |
+| Setup, both modes | slack of 0 or more | +22.5 ps (core_clk, func, SS) |
+| Hold, both modes, SS and FF | slack of 0 or more | +4.5 ps (shift, FF) |
+| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 494.5 ps and 15.5 ps at SS, 229.8 ps and 7.3 ps at FF |
+| Clock skew | 80 ps in each domain | 57.5 ps (core_clk, SS) |
+| Insertion delay | 350 ps on each clock | **359.0 ps** on core_clk at SS, lanes at most 157 ps |
+| Port budgets | lane inputs 1.2/0.15 ns, outputs 400 ps, control 450 ps | met (sign-off sdc, slack and clocks) |
+| SLVT share | at most 32% of cells | 7.9% of the final netlist |
+| Outline | about 1.6:1 | die 109.512 x 172.800 um (1.58:1) |
+| Starting utilization | 52% | 51.8% (55.6% routed) |
+| Static IR drop | 3% per rail | 2.77% |
+| Routing | M1 to M7, one M7 track in three free, power on M8 and M9 | no signal wire on a reserved track, M8 or M9 |
+| DRC and LVS | no error beyond a stock block's | 0 and clean |
 
 ## Build and test
 
@@ -44,6 +47,9 @@ make synth                    # synthesis of the flat netlist
 make place                    # floorplan, scan, macros, power grid, pins and placement
 make ci-place                 # placement with its floorplan, scan and IR checks
 make picture                  # picture of the placed layout
+make views                    # routed GDS and the hand-off views in build/eggshell_cpr/views
+make signoff                  # clean rebuild to GDS, the whole sign-off and the project's own checks
+make own-checks               # the project's own checks alone, on the latest layout
 python3 model/gen_cases.py    # regenerates tests/cases from the reference model
 python3 model/test_model.py   # unit tests of the reference model
 ```
@@ -64,27 +70,25 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-The design is at its trial netlist: the specification, the RTL of every
-unit at full size with all 14 macros, the reference model and a testbench
-of eleven runs that all pass, with every mutant of sign-off's general draw
-caught, and the block synthesized (48,699 cells at 9 test phases) and
-placed on its floorplan with `core_clk` met at SS with ideal clocks. CI
-(`make ci`) holds all of that at every landing.
+RTL freeze starts from commit 79052e7; an RTL change after it needs a
+reason from a report, a review finding or a failing test. At 52% starting
+utilization the synthesized netlist gives a core of 106.056 x 170.640 um
+and a die of 109.512 x 172.800 um.
 
-Open, in the order of the flow:
+The block is routed to GDS with the hand-off views (GDS, LEF abstract with
+the reserved M7 tracks free, Liberty for SS and FF, netlist, SPEF per
+corner and the SDC of both modes), built by `make views`. The second whole
+sign-off passed 27 checks and failed one.
 
-- Clock trees, timing repair with propagated clocks at SS and FF in both
-  modes, routing, the GDS and the hand-off views (GDS, LEF, Liberty,
-  netlist, SPEF, SDC), and `make signoff`.
-- `scan_en` still drives every scan enable straight from its port; its
-  buffer tree comes with the clock trees.
-- Hold on `core_clk` is -8.7 ps with ideal clocks and is left to the repair
-  after the tree.
-- The project's own scripts for the Gray pointer report at both corners,
-  clock skew and insertion, the SLVT share on the final netlist, the scan
-  shift simulation through every chain and the short four-state
-  simulation.
-- No whole sign-off run has been made, so nothing is signed off.
+Open:
+
+- crossings: synthesis merges each reset synchronizer's scan bypass with
+  the synchronous resets behind it, so the reset pins still reach
+  registers beyond their synchronizers structurally. The bypass must be
+  kept as a cell of its own.
+- The core clock's insertion delay at SS is 359.0 ps against 350 ps, set
+  by the symbol-delay memories' clock pins.
+- The block is one level, so no flat timing across a hierarchy is needed.
 - Known weaknesses of the design and the bench are listed in
   *Eggshell-CPR verification*, section Known weaknesses and misses.
 
