@@ -544,13 +544,15 @@ logic near the macros and pins that it talks to.
 Outline
 ~~~~~~~
 
-The core is sized from the synthesized netlist, not fixed in the scripts.
-The floorplan step adds up the cell area as it will be after scan swap and
-the macro area, divides by the starting utilization of 52%, and makes a
-rectangle of height over width 1.6. It is taller than wide because four
-elastic buffer macros, 28 um tall each, must fit on the west edge. The
-width is rounded to four sites and the height to eight rows, so that each
-lane band is a whole, even number of rows.
+Until RTL freeze the core was sized from the synthesized netlist. The
+cell area as it will be after scan swap and the macro area are added up,
+divided by the starting utilization of 52%, and made into a rectangle of
+height over width 1.6. It is taller than wide because four elastic buffer
+macros, 28 um tall each, must fit on the west edge. The width is rounded
+to four sites and the height to eight rows, so that each lane band is a
+whole, even number of rows. Since RTL freeze the outline is fixed in the
+layout settings as the figures below (see RTL freeze), so that a new
+synthesis run cannot move the die.
 
 In the first placement of the full netlist (47.7k cells after synthesis):
 
@@ -764,4 +766,20 @@ change needs a reason from a report, a review finding or a failing test,
 named in its commit. The synthesized netlist of the frozen RTL (48,606
 cells in the second whole sign-off) gives, at 52% starting utilization and
 1.6:1, a core of 106.056 x 170.640 um inside a die of 109.512 x 172.800 um.
+The floorplan log of a rebuild of the frozen RTL at 69138fe gives:
+
+.. code-block:: text
+
+   cells after scan swap        7,753.0 um2   (9,059 flops swapped)
+   macros                       1,617.3 um2
+   core area  (7,753.0 + 1,617.3) / 0.52  = 18,019.8 um2
+   width      sqrt(18,019.8 / 1.6)        =    106.12 -> 106.056 um
+   height     106.12 x 1.6                =    169.80 -> 170.640 um
+   utilization 9,370.3 / 18,097.4         =    51.8 %
+   die        106.056 + 2 x 1.728         =    109.512 um
+              170.640 + 2 x 1.080         =    172.800 um
+   die area   109.512 x 172.800           = 18,923.7 um2
+
+These figures are now fixed in the floorplan settings, and the die area
+of 18,924 um2 at most is a goal of the sign-off configuration.
 

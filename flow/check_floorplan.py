@@ -6,10 +6,12 @@ import re
 import sys
 from pathlib import Path
 
-# Targets from the plan, sections First floorplan and Clocks, resets and test
+# Targets from the plan, sections First floorplan, Outline, RTL freeze and Clocks, resets and test
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
+CORE = (106.056, 170.640)
+DIE_AREA_MAX = 18924
 ASPECT_TOLERANCE = 0.05
 REGFILE_CHANNEL = 2.5
 RAM_CHANNEL = 2.3
@@ -165,8 +167,12 @@ def check_outline(floorplan, design, masters, settings, check):
     rows = design["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
     width, height = core[2] - core[0], core[3] - core[1]
-    check.expect(float(settings.get("core_utilization", 0)) == UTILIZATION, "the flow sizes the core for another utilization")
-    check.expect(float(settings.get("core_aspect", 0)) == ASPECT, "the flow sizes the core for another aspect ratio")
+    frozen = (float(settings.get("core_width", 0)), float(settings.get("core_height", 0)))
+    check.expect(frozen == CORE, f"the flow's core {frozen} is not the frozen outline {CORE}")
+    check.expect(abs(width - CORE[0]) < 1e-3 and abs(height - CORE[1]) < 1e-3,
+                 f"placed core {width:.3f} x {height:.3f} um is not the frozen outline")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    check.expect(die_area <= DIE_AREA_MAX, f"die area {die_area:.1f} um2 above {DIE_AREA_MAX} um2")
     check.expect(float(settings.get("regfile_channel", 0)) >= REGFILE_CHANNEL, "the flow keeps a narrower channel beside the register files")
     check.expect(float(settings.get("ram_channel", 0)) >= RAM_CHANNEL, "the flow keeps a narrower channel beside the RAMs")
     area = 0.0

@@ -24,14 +24,6 @@ foreach inst [$block getInsts] {
 puts [format "Cells after scan swap: %.1f um2 (%d flops swapped), macros: %.1f um2" $cell_area $swapped $macro_area]
 
 # Outline
-# The height is snapped to 8 rows, so that each of the four lane bands is an even number of rows.
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set core_height [expr {$core_width * $core_aspect}]
-set core_width [expr {round($core_width / (4 * $site_width)) * 4 * $site_width}]
-set core_height [expr {round($core_height / (8 * $row_height)) * 8 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.3f" \

@@ -1,8 +1,10 @@
 # Layout settings of eggshell_cpr, by stage
 
 # floorplan
-set core_utilization 0.52
-set core_aspect 1.6
+# The outline is frozen with the RTL. The plan derives it from 52% starting utilization of the frozen
+# netlist at 1.6:1.
+set core_width 106.056
+set core_height 170.640
 set core_margin_x 1.728
 set core_margin_y 1.08
 

@@ -12,16 +12,18 @@ ir_drop_pct = 3.0
 # Gray pointer buses between a lane clock and core_clk
 max_delay_ns = 0.8
 
+# The functional clocks keep running in scan shift.
 [[timing.clock]]
 name = "core_clk"
-modes = ["func"]
+modes = ["func", "shift"]
 period_ns = 0.909
 uncertainty_ns = [0.010, 0.027]
 
+# 366.7 MHz at +200 ppm
 [[timing.clock]]
 name = "lane*_rclk"
-modes = ["func"]
-period_ns = 2.727
+modes = ["func", "shift"]
+period_ns = 2.7264
 uncertainty_ns = [0.010, 0.080]
 
 # The specification gives scan shift a hold uncertainty only.
@@ -61,3 +63,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_symbols_per_valid_cycle"
 min = 4.0
+
+# Outline at RTL freeze: 52% starting utilization of the frozen netlist, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 18924

@@ -38,20 +38,6 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# The functional clocks still run in scan shift, where they clock the capture
-# controllers of the clock switches.
-[[timing.clock]]
-name = "core_clk"
-modes = ["shift"]
-period_ns = 0.909
-uncertainty_ns = [0.010, 0.027]
-
-[[timing.clock]]
-name = "lane*_rclk"
-modes = ["shift"]
-period_ns = 2.727
-uncertainty_ns = [0.010, 0.080]
-
 # The specification gives the scan ports no budget. In the functional mode
 # they take the control streams' 450 ps, and in shift 2 ns of the 10 ns
 # scan clock period.
