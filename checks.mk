@@ -38,11 +38,12 @@ check-scan: | $(CHECKS_DIR)
 	  --bench tb/eggshell_cpr_scan_tb.sv --macros $(MACRO_MODELS) --cells $(CELL_MODELS) --out $(CHECKS_DIR)/scan
 
 # Four-state run of the RTL
-# The RTL's clock gates are kit cells, so the kit's model of its sequential cells is read too.
+# The RTL's clock gates and test multiplexers are kit cells, so the kit's models of those cells are read too.
+RTL_CELL_MODELS := asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v
 check-xprop: | $(CHECKS_DIR)
 	SIM_COMMAND="$(call sim_rtl,eggshell_cpr_xprop_tb)" python3 scripts/check_xprop.py \
 	  --files $(RTL_FILES) --bench tb/eggshell_cpr_xprop_tb.sv \
-	  --models $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(CHECKS_DIR)/xprop
+	  --models $(MACRO_MODELS) $(addprefix $(CELL_MODELS)/,$(RTL_CELL_MODELS)) --out $(CHECKS_DIR)/xprop
 
 # SLVT share
 check-slvt:

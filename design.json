@@ -2,6 +2,7 @@
   "top": "eggshell_cpr",
   "files": [
     "rtl/cpr_sync.sv",
+    "rtl/cpr_test_mux.sv",
     "rtl/cpr_reset_sync.sv",
     "rtl/cpr_clock_gate.sv",
     "rtl/cpr_clock_mux.sv",

@@ -28,6 +28,11 @@ module cpr_reset_sync (
   end
 
   // Scan bypass
-  assign rst_n_out = scan_mode ? rst_n_in : stage3;
+  cpr_test_mux u_bypass (
+    .func_in     (stage3),
+    .test_in     (rst_n_in),
+    .test_select (scan_mode),
+    .mux_out     (rst_n_out)
+  );
 
 endmodule

@@ -1,4 +1,5 @@
 rtl/cpr_sync.sv
+rtl/cpr_test_mux.sv
 rtl/cpr_reset_sync.sv
 rtl/cpr_clock_gate.sv
 rtl/cpr_clock_mux.sv
