@@ -68,10 +68,12 @@ foreach macro $macros {
 read_rtl -top $top {*}$includes {*}$parameters {*}$boxes {*}$files
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Clock gates
+# Clock gates and test multiplexers
 # A gate that a case analysis holds open would otherwise be removed, and the
-# clock switches and stall gates must stay as instantiated.
-set_dont_touch [get_cells {*u_icg}]
+# clock switches and stall gates must stay as instantiated. A test multiplexer
+# merged into the logic behind it lets its test input past the point where
+# the select cuts it off.
+set_dont_touch [get_cells {*u_icg *u_mux_inverter *u_mux_gate}]
 
 # Build
 synthesize -stages $out_dir/stages
