@@ -89,9 +89,12 @@ foreach bus $buses {
 }
 
 puts ""
-puts [format "%-12s %10s %10s %10s" bus "delay min" "delay max" skew]
+puts [format "Limits: delay %.0f ps, skew %.0f ps" $delay_limit $skew_limit]
+puts [format "%-12s %10s %10s %10s  %s" bus "delay min" "delay max" skew verdict]
 foreach row $summary {
-  puts [format "%-12s %10.1f %10.1f %10.1f" {*}$row]
+  lassign $row name shortest longest skew
+  set within [expr {$longest <= $delay_limit && $skew <= $skew_limit ? "within" : "OVER"}]
+  puts [format "%-12s %10.1f %10.1f %10.1f  %s" $name $shortest $longest $skew $within]
 }
 foreach failure $failures {
   puts "FAIL $failure"
