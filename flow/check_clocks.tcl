@@ -13,6 +13,16 @@ puts "latency of a domain and skew the largest less the smallest, so the derate 
 puts [format "%-11s %6s %6s %9s %9s %7s  %s" clock sinks leaf insertion earliest skew "latest and earliest sink"]
 
 set failures {}
+set memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        lappend memory_clock_pins $pin
+      }
+    }
+  }
+}
 set measured 0
 set worst_insertion 0.0
 set worst_skew 0.0
@@ -26,6 +36,13 @@ foreach name $domains {
   if {[llength $pins] == 0} {
     lappend failures "$name: reaches no register"
     continue
+  }
+  # The timer leaves out a macro clock pin whose register it cannot model, such as the write clock of the
+  # two-clock elastic buffers, so the macros' clock pins are added by their clocks.
+  foreach pin $memory_clock_pins {
+    if {[lsearch -exact [get_property $pin clocks] $clock] >= 0 && [lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
   }
   set leaf [largest_leaf $pins]
   if {$leaf > $leaf_limit} {
