@@ -106,7 +106,8 @@
       "+test=qam16",
       "+test=qam64",
       "+test=impairments",
-      "+test=scan"
+      "+test=scan",
+      "+test=buffer_full"
     ]
   },
   "spec": "doc/interface.rst",

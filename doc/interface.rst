@@ -188,10 +188,11 @@ after g missing blocks, m = (c - r - 1) mod 16 rows were lost:
 
 An erased row has zero symbols and the type *erased*. The missing blocks
 g are counted from the last good row block, so a good idle between them
-does not restart the count. When m >= 1, the descrambler history of the
-new block is unknown, because a lost row may have been a data block or a
-marker, so the new block, if it is a data block, is written as an erased
-row too. Its scrambled payload then serves as history for the next one.
+does not restart the count. When m >= 1, or after more than eight missing
+blocks, the descrambler history of the new block is unknown, because a lost
+row may have been a data block or a marker, so the new block, if it is a
+data block, is written as an erased row too. Its scrambled payload then
+serves as history for the next one.
 
 The elastic buffer entry holds the 60 symbol bits, a two-bit type (0 data,
 1 erased, 2 marker, 3 slip) and the row count modulo 4.
@@ -228,6 +229,86 @@ A row read while aligned is:
    * - a slip entry on any lane, unequal counts, or markers mixed with data
      - alignment is lost; the row is dropped and the realignment counter
        advances
+
+Full buffer
+~~~~~~~~~~~
+
+Each lane's elastic buffer holds 64 entries, and while the core runs one
+more waits in the read side's head register. A buffer does not fill in the
+operation that this page describes, because the deskew takes a row every
+third core cycle (366.7 Mrow/s) while aligned and drops entries faster while
+unaligned, against at most 360 Mrow/s from each lane. It fills when its read
+side stops, for example while ``core_clk`` is stopped, or when one lane
+delivers rows faster than another for long enough. The lane receiver sees
+the room left through the synchronized read pointer, so an entry that the
+core reads is free for the lane about four lane cycles later.
+
+The receiver writes one entry per lane cycle, or the erased rows of a gap
+together with the row after them. An erased row is written ahead for a
+missing block only while there is room for it. A row block that arrives in
+a cycle where an earlier entry is being written waits in a one-entry
+register and follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - a row block finds no room for itself and the erased rows before it
+     - the block is lost, the receiver owes a slip entry and forgets the
+       row count
+   * - a count jump after missing blocks for which not every erased row
+       could be written
+     - a slip, as in the case m > g: a slip entry is written if there is
+       room for it and the new block waits in the register; with no room the
+       block is lost as above
+   * - the ninth missing block, with no room
+     - the receiver owes the slip entry and forgets the row count
+   * - a row block while a slip entry is owed and there is still no room,
+       or while the register is taken and the buffer is full
+     - the block is lost, and a slip entry is owed
+   * - room appears while a slip entry is owed
+     - the slip entry is written in that lane cycle, and a row block of the
+       same cycle waits in the register and follows it
+
+The rows lost are therefore those that arrive from the first one that finds
+no room until the slip entry is written. Lost blocks still count for the
+descrambler. A lost data block is the history of the next one, so the data
+block after the slip entry is written as data, unless a block went missing
+in between. The row count is forgotten, so the row after the slip entry is
+taken with any count, as after a reset. Note that this leaves a row that is
+lost with no missing block (a good idle in its place) unseen when it comes
+just before that row. If that row is a marker row, the data block after it
+is descrambled with the wrong history and sent as data once the deskew
+aligns on that marker row.
+
+The slip entry comes after every row written before the buffer filled, and
+the deskew reads and sends those rows as usual. SLIP_COUNT_k advances when
+the deskew reads a slip entry from lane k, aligned or not. Read while
+aligned, the slip entry ends the alignment as in the table of rows above.
+Its row is dropped, REALIGN_COUNT advances, and STATUS[4] falls while
+STATUS[3:0] still shows every lane up. The deskew then drops entries up to
+the next marker row, and output resumes with the first group after it,
+which carries the start flag. If that marker row comes while a buffer still
+holds 24 or more entries behind a marker and another lane shows none, the
+stale-marker rule applies and output resumes a marker period later. No
+symbol of a lost or dropped row is sent, and groups already inside the
+datapath leave in order once new groups arrive.
+
+A stop of ``core_clk`` is not a reset. Registers, counters and the groups in
+the datapath keep their values, nothing leaves the output or the control
+response port while the clock is stopped, and a request waits.
+
+For example, when ``core_clk`` stops for 300 ns while rows arrive on every
+lane, each buffer fills to 64 entries behind the one in its head register,
+and every later row is lost. Each lane writes its slip entry about four
+lane cycles after the clock restarts, and the 65 queued rows come out
+first. While the deskew reads them, rows go on arriving at nearly the rate
+at which it reads, so a buffer can fill again and write a second slip
+entry, and SLIP_COUNT_k then advances by two or more. If the lanes send
+only idles from the restart until the queued rows have been read, every
+lane writes exactly one slip entry, and SLIP_COUNT_0 to SLIP_COUNT_3 and
+REALIGN_COUNT each advance by one.
 
 Symbol output
 -------------

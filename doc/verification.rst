@@ -29,12 +29,13 @@ time, so every delay in the core is counted in groups.
        scrambler, rows striped over the lanes, marker rows, idles, lane skew
        and clock period, and the faults that a case asks for (header and type
        errors, drops of ``lane<k>_rx_valid``, extra idles, wrong lane numbers,
-       resets).
+       resets, stops of ``core_clk``).
    * - ``receiver.py``
      - Header check, descrambler and row-count rules of each lane receiver
-       with its erased and slip entries, the deskew with its stale markers
-       and counters, the gearbox's split of every row into three groups, and
-       the reset of each domain.
+       with its erased and slip entries, its write slot and one-entry
+       register, the deskew with its stale markers and counters, the
+       gearbox's split of every row into three groups, the reset of each
+       domain, and full buffers while ``core_clk`` is stopped.
    * - ``datapath.py``
      - The arithmetic of *Eggshell-CPR plan*, section Datapath arithmetic,
        from the corrector to the coefficient registers. A group's update is
@@ -68,20 +69,24 @@ follow these rules:
 The model leaves out the crossing delays of the elastic buffers. An entry
 reaches the deskew in the line in which it is written, which is exact as long
 as the deskew only ever waits on content. That holds everywhere except around
-a reset, and the generator holds the traffic there to the rules given under
-Resets in the cases. For the same reason the deskew calls a marker stale as
+a reset or a stop of ``core_clk``, and the generator holds the traffic there
+to the rules given under Resets in the cases and Core clock stops in the
+cases. For the same reason the deskew calls a marker stale as
 soon as 24 entries have been written behind it while another lane has no
 marker. The RTL sees the level later, through the pointer synchronizers, but
 it drops the same rows as long as the lanes stay within eight blocks of each
 other, because a marker that is only late then arrives long before the 24th
-entry. The model also leaves out the 64-entry limit of the
-buffers. It raises an error when any buffer would pass 48 entries, so no
-case can overflow one.
+entry. While ``core_clk`` runs, the model also leaves out the 64-entry limit
+of the buffers, and it raises an error when any buffer would pass 48
+entries. While ``core_clk`` is stopped the deskew reads nothing, and each
+lane receiver gets the room that its buffer has left (64 less the entries
+in it) and follows the rule of *Eggshell-CPR interface*, section Full
+buffer.
 
 Case generator and formats
 --------------------------
 
-``python3 model/gen_cases.py`` writes all eleven case folders of
+``python3 model/gen_cases.py`` writes all twelve case folders of
 ``tests/cases`` and their README from fixed seeds, in one process.
 ``--test-phases N`` generates them for another ``TEST_PHASES``, ``--out DIR``
 writes them elsewhere, and case names on the command line restrict the run
@@ -94,7 +99,7 @@ the committed ones.
 
 Every lane stream starts with eight idle lines and four data rows, then the
 first marker row (row 0), so alignment comes within a few rows and all
-eleven runs fit the bench's time budget. Each lane earns row credit at
+twelve runs fit the bench's time budget. Each lane earns row credit at
 360 Mrow/s x 4096/4095 of its own clock period and sends an idle whenever it
 has less than one row of credit. Lanes on different clocks therefore carry
 rows at one rate, below the 366.7 Mrow/s that the core can take. Idle blocks
@@ -135,7 +140,10 @@ written.
        lane where the given line goes onto the pins, and held for ``hold``
        cycles of its own clock. Kind 3 is a scan capture: the lane stops
        before the given line, and its ``hold`` lines are taken by the capture
-       pulses (see the ``scan`` run)
+       pulses (see the ``scan`` run). Kinds 4 and 5 stop ``core_clk`` where
+       the given line of the given lane goes onto the pins, for ``hold``
+       lines of that lane, kind 4 with the lanes quiet around it and kind 5
+       in flowing traffic (see Core clock stops in the cases)
    * - ``breaks.hex``
      - 8
      - index of an expected group that follows a stall in traffic
@@ -188,14 +196,17 @@ its exact time in fs rounded to a ps, so the mean period is exact at
 cycle away from the edges that the design uses, so the same bench runs on
 the RTL and on a netlist. Outputs are judged only from 16 core cycles after
 the initial reset is asserted, because a netlist's flops start from random
-values.
+values. A stop of ``core_clk`` leaves out its rising edges, so the clock
+stays low and then runs on at its own phase, and the bench counts no core
+cycle while it is stopped.
 
 A run goes as follows. All five reset pins are low from time 0 and released
 together at 40 ns. With the datapath idle, the ``ctrl`` case makes its
 register checks, ``setup.hex`` is written (every write must return status 0),
 and CONFIG[7:0] must equal the ``TEST_PHASES`` of the case. Playback then
 starts on all four lanes at once. Lanes carry valid idles before and after
-their lines. The resets of ``events.hex`` fall as their lines come up. When
+their lines. The resets and core clock stops of ``events.hex`` fall as their
+lines come up. When
 every line has been played and the last expected group has come out, the
 bench waits 400 cycles, reads ``checks.hex``, prints its figures and ends
 with ``BENCH PASS`` or ``BENCH FAIL``.
@@ -299,9 +310,27 @@ does not run. ``scan_in`` is always 0, and ``scan_out`` is not read.
        last two missing blocks (see below)
      - the nine erased rows on every lane that only exactly two capture
        pulses give, and a read request taken by the core's capture pulses
+   * - ``buffer_full``
+     - 64-QAM on reset values. ``core_clk`` stops for 233 lane cycles, and
+       73 rows come on every lane while it is stopped, so every buffer fills
+       and the last nine rows are lost. Where the first row finds no room,
+       lane 0 has two rows replaced by idles and then its row, a count jump,
+       followed by six missing blocks; lane 1 has three missing blocks and
+       then its row, lane 2 nine missing blocks, and lane 3 just its row.
+       The lanes are quiet before the stop and around the restart. Output
+       resumes at marker row 4096. Then ``core_clk`` stops for 240 lane
+       cycles while rows flow, and a core reset 400 rows later ends that
+       stretch.
+     - STATUS 0x1F before each stop and 0x0F 600 cycles after it,
+       REALIGN_COUNT one more, SLIP_COUNT_0 to 3 one more after the first
+       stop (lane 0's first row after the restart is erased with no second
+       slip entry) and at least one more after the second. Output exact
+       across the first stop, a prefix of the model's across the second (no
+       symbol of a lost row sent), exact from marker row 8192 on
 
-The eleven runs play 48,989 lines on each lane, about 148,000 core cycles
-of traffic. The sign-off command's bench check runs every run in its list,
+The twelve runs play 57,977 lines on each lane, about 173,000 core cycles
+of traffic (the sum of the ``cycles`` figures in the sign-off bench check of
+the current bench). The sign-off command's bench check runs every run in its list,
 in CI too.
 
 Scan capture
@@ -408,6 +437,35 @@ A handshake on the control request port at the first ``core_clk`` edge after
 comes from a register that falls only at that edge. The bench does not count
 such a handshake.
 
+Core clock stops in the cases
+-----------------------------
+
+A stop of ``core_clk`` fills the buffers, and which rows are lost then
+depends on the rows queued when the core last read and on when room appears
+after the restart. The model knows neither, so the generator uses two forms
+of stop.
+
+In the first (kind 4) every lane sends only idles for 24 lines before the
+stop, so the deskew has read every entry and the buffers are empty when the
+clock stops. Each buffer then takes exactly the next 64 rows, and every later
+row is lost. The lanes are quiet again from 8 lines before the restart to 128
+lines after it, so each slip entry is written with no row arriving, and the
+core has read the 64 rows and the slip entry (about 200 core cycles) before
+the next row comes. Under these rules the model gives the rows exactly, the
+output is compared exactly across the stop, and the bench asks for exactly
+one more slip entry per lane. The model raises an error when a case breaks
+the rules.
+
+In the second (kind 5) rows flow through the stop and the restart. The rows
+that enter then depend on the crossing delays, so the model runs over the
+lines as if there were no stop, and a core reset must follow before the next
+marker row. The output before that reset is checked as for any core reset,
+as a prefix of the model's output that is at least as long as the groups of
+the rows that arrived 24 lines before the stop. A group of a lost row, or a
+group made of different rows, fails that check. The model raises an error
+when no core reset follows the stop or a marker row comes between them. Here
+the bench asks for at least one more slip entry per lane.
+
 Unit tests
 ----------
 
@@ -442,6 +500,17 @@ which check its parts against independent references and run first in CI.
    * - ``test_lane_receiver``
      - the entry types that the receiver writes for a stream with a header
        error, a dropped block, a marker row and a 12-row drop
+   * - ``test_lane_receiver_full_buffer``
+     - the entries that a receiver writes while its buffer is full, against
+       sequences worked out from the receiver's rules: a row, three missing
+       blocks, nine missing blocks and two idles in place of rows where the
+       buffer fills, and gaps with room for some or all of their erased rows
+       but not for the row after them. Every data entry must be a sent row,
+       so the descrambler must follow the lost blocks
+   * - ``test_lane_receiver_full_buffer_marker_restart``
+     - the buffer fills, a row is lost with a good idle in its place, and
+       the first row after the slip entry is a marker row. Every data entry
+       must be a sent row. A listed miss (see below)
    * - ``test_deskew_stale_marker``
      - a lane eight rows late aligns on the first marker row, and a lost
        marker, on a late lane or not, makes the others stale, so the rows
@@ -454,6 +523,23 @@ Known weaknesses and misses
 ---------------------------
 
 These stand open. Figures name the run that gave them.
+
+- After a buffer was full, the first row written after the slip entry is
+  not checked against the row count, while the descrambler history is
+  kept. If a data row is lost with no missing block (a good idle in its
+  place) just before that row, and that row is a marker row, the data block
+  after the marker is descrambled with the wrong history and sent as valid
+  data once the deskew aligns on the marker row. Outside a full buffer the
+  history is unknown whenever the count is, so this cannot happen there.
+  The model follows the receiver, so the bench cannot catch it. The model's
+  test ``test_lane_receiver_full_buffer_marker_restart`` fails on it as a
+  listed miss. A trial case outside the repository (a stop of ``core_clk``
+  whose rows end just before marker row 4096, with lane 0's rows 4094 and
+  4095 replaced by idles) gave RTL output equal to the model's, whose lane
+  0 symbols in the first row after that marker row are not the ones sent.
+  No bench run has this traffic, because the bench already has the twelve
+  runs that sign-off allows, and a failing ``buffer_full`` would also stop
+  the mutant check.
 
 - 64-QAM tracked poorly between test phases at 8 test phases: 0.2 to 0.4%
   wrong labels at high SNR in ``workload`` and ``reset_core`` (the
@@ -472,22 +558,20 @@ These stand open. Figures name the run that gave them.
   stream), because a DC step of up to 0.25 LSB a group meets the 28-group
   loop delay. At 7 it is 0.5 LSB and at 8 (the reset value) 0.4 LSB. Every
   case uses 7 or more, so shifts below 7 are not exercised.
-- The model does not simulate a buffer overflow, and every case keeps its
-  waits short enough that no buffer fills. The overflow rule (the block is
-  lost and a slip entry is written when there is room) and the receiver's
-  paths for it are not exercised. The model could follow the rule only with
-  the buffer's exact capacity and the time at which room appears after a
-  stall, which depend on the read side's head flop and the pointer
-  synchronizers. A marker lost while the deskew is unaligned no longer
-  fills the other lanes' buffers, because their markers go stale after 16
-  entries, so no traffic within the specification fills a buffer. A control
-  mutant that needs a count jump into a full buffer survives for this
-  reason.
-- The receiver holds a row in a one-entry register when a slip entry takes
-  its write slot. A second count jump before a free slot loses that row, and
-  its slip entry stands for both gaps, so SLIP_COUNT can differ by one from
-  the model, which writes every entry. No case has two count jumps that
-  close together.
+- Only ``buffer_full`` fills a buffer, and only by stopping ``core_clk``.
+  A lane that delivers rows faster than the others, the other way to fill
+  one, is not run, because that lane ends up further ahead than the deskew
+  can align. In the flowing stop of ``buffer_full`` each lane wrote one slip
+  entry (seen with a probe on a copy of the RTL), so a buffer that fills a
+  second time while the deskew reads its queue is specified but not
+  exercised, and the bench's check of at least one more slip entry would
+  not tell it apart. Gaps with room for some of their erased rows, or for
+  all of them but not the row after them, are checked only in the model's
+  unit test, not on the RTL.
+- The model follows the receiver's write slot and one-entry register line
+  by line, so it also loses a row whose count jump comes while the register
+  is taken. No case has two count jumps that close together, so that part
+  of the model is checked only by the unit test's sequences.
 - The capture in ``scan`` tells exactly two lane pulses from one or three,
   but on the core it only shows that at least one pulse came. Which edges
   the capture passes, and what a rise of ``scan_mode`` with ``scan_en`` low
@@ -502,13 +586,12 @@ These stand open. Figures name the run that gave them.
   gearbox's run-length reset moves only where bubbles fall, which no port
   rule fixes.
 - Mutant and coverage figures from the sign-off function checks on the
-  current RTL, cases and bench with its eleven runs: 30 of 30 mutants
-  caught over the design against a bar of 26, and 19 of 20 in control
-  logic against 14; 96.9% of lines and 94.7% of branches covered against
-  90 each. The control survivor needs a count jump into a full buffer (see
-  above). Not reached: the saturations of the derotator (sat12), the
-  corrector (yq) and the update (sat16, sat18), and the receiver's paths for
-  a full buffer and for a slip entry that waits for room.
+  current RTL, cases and bench with its twelve runs: 30 of 30 mutants
+  caught over the design against a bar of 26, and 20 of 20 in control
+  logic against 14; 98.5% of lines and 96.5% of branches covered against
+  90 each. Not reached: the saturations of the derotator (sat12), the
+  corrector (yq) and the update (sat16, sat18), and a row waiting in the
+  receiver's one-entry register while the buffer is full.
 - The stale-marker rule hides a read side that runs on through its lane
   reset from ``reset_lane``, because the old marker entry that it reads
   again is now dropped as stale. Only the slip entry that ``errors`` leaves
@@ -520,13 +603,15 @@ These stand open. Figures name the run that gave them.
   a change in traffic reaches first depends on the bubbles, and it is not
   tested.
 - A gap of more than eight blocks whose row count shows no loss (16 rows or
-  16 idles lost) is taken as a slip, and no case has one.
+  16 idles lost) is taken as a slip, and the data block after it is
+  written as erased. No case has one.
 - Whether a core reset also resets the lane receivers is not observed. The
   model keeps them running, and ``reset_core`` is built so that either
   choice gives the same output.
 - The bench runs on the RTL and, in sign-off's gate-level check, on the
   synthesized and the final netlist from three random starts and from all
-  ones; all runs passed in the second whole sign-off.
+  ones; all runs passed in the second whole sign-off. ``buffer_full`` came
+  later and has not yet run on a netlist.
 - The four-state check (``make check-xprop``) resets and clocks the RTL in
   the four-state simulator for about 2,200 core cycles with three resets,
   and checks only the control and symbol valid outputs, not the data.

@@ -10,11 +10,13 @@ import time
 
 from datapath import OUTPUT_GROUPS
 from lanes import LANES, NOMINAL_PERIOD_FS, LinkBuilder, SymbolSource
-from receiver import DRAIN_LINES, RESTART_LINES, Link
+from receiver import BUFFER_ENTRIES, DRAIN_LINES, RESTART_LINES, STOP_RESTART_LINES, STOP_SETTLE_LINES, Link
 
 FORMAT_VERSION = 1
 CORE_RESET_CYCLES = 40
 LANE_RESET_LINES = 12
+FLOWING_STOP_LINES = 240
+STOP_LEAD_LINES = 150
 PPM_200_FS = 545
 CHECKED_REGISTERS = (0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09,
                      0x10, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18, 0x19, 0x1A)
@@ -153,6 +155,42 @@ def next_row_before_idle(builder, lane, row):
     return row
 
 
+def buffer_full():
+    # The core clock stops while every lane sends a burst of rows, so every buffer fills and
+    # the rest of the burst is lost. The lanes are quiet before the stop and around the
+    # restart, which fixes the rows that enter. Where the first row finds no room, lane 0
+    # has two rows replaced by idles, so its next row is a count jump, and six missing
+    # blocks end its burst. Its first row after the restart must then be erased with no
+    # second slip entry. Lane 1 has three missing blocks before its row, lane 2 nine missing
+    # blocks, and lane 3 just that row.
+    # The case has a core reset, so it runs on reset values.
+    setup = []
+    builder = LinkBuilder(source_for(setup, 22, phase=-0.4, **MILD), 22, first_count=10)
+    builder.send_until(240)
+    stop = builder.end_line() + DRAIN_LINES
+    builder.pause(stop + STOP_LEAD_LINES)
+    full = builder.next_row + BUFFER_ENTRIES
+    builder.send_rows(BUFFER_ENTRIES + 9)
+    builder.idles_for_rows(0, full, 2)
+    builder.drop_blocks(0, full + 3, len(builder.lines[0]) - builder.row_line[0][full + 3])
+    builder.drop_row_span(1, full, 3)
+    builder.drop_blocks(2, full, 9)
+    restart = builder.end_line() + STOP_SETTLE_LINES
+    builder.stop_core(stop, restart - stop)
+    builder.pause(restart + STOP_RESTART_LINES)
+
+    # A second stop while rows flow, where the rows that enter depend on the crossing
+    # delays. A core reset ends that stretch before the next marker row.
+    builder.send_until(4096 + 300)
+    stop = builder.end_line()
+    builder.send_rows(FLOWING_STOP_LINES)
+    builder.stop_core(stop, FLOWING_STOP_LINES, flowing=True)
+    builder.send_rows(400)
+    builder.reset("core", builder.end_line(), CORE_RESET_CYCLES)
+    builder.send_until(2 * 4096 + 300)
+    return builder, setup
+
+
 def ctrl():
     # Adaptation is off, so the written coefficients stay and must undo the mixer exactly.
     setup = [(0x02, 0x01), (0x03, 0x0C0A), (0x04, 0xFFFFFF38), (0x05, 0xABCD0096),
@@ -226,6 +264,7 @@ CASES = {
     "qam64": qam64,
     "impairments": impairments,
     "scan": scan,
+    "buffer_full": buffer_full,
 }
 
 
@@ -332,7 +371,7 @@ def write_case(folder, name, test_phases):
     write_lines(os.path.join(path, "expected.hex"), ((start << 96) | word for start, word in words), 25)
     write_lines(os.path.join(path, "setup.hex"), ((address << 32) | (value & 0xFFFFFFFF) for address, value in setup), 10)
     write_lines(os.path.join(path, "checks.hex"), ((address << 32) | value for address, value in checks), 10)
-    kinds = {"core": 1, "lane": 2, "scan": 3}
+    kinds = {"core": 1, "lane": 2, "scan": 3, "stop": 4, "stop_flowing": 5}
     write_lines(os.path.join(path, "events.hex"),
                 ((kinds[e["kind"]] << 68) | (e["lane"] << 64) | (e["line"] << 32) | e["hold"] for e in events), 18)
     write_lines(os.path.join(path, "breaks.hex"), break_list, 8)

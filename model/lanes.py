@@ -233,6 +233,19 @@ class LinkBuilder:
     def reset(self, kind, line, hold, lane=0):
         self.events.append({"kind": kind, "lane": lane, "line": line, "hold": hold})
 
+    def stop_core(self, line, hold, flowing=False):
+        """The core clock stops at a line of lane 0 and runs again hold lines later."""
+        self.events.append({"kind": "stop_flowing" if flowing else "stop", "lane": 0, "line": line, "hold": hold})
+
+    def pause(self, until_line):
+        """Every lane sends idles up to a line. No row is lost, the rows only wait."""
+        for lane in range(LANES):
+            while len(self.lines[lane]) < until_line:
+                self.idle(lane)
+
+    def end_line(self):
+        return max(len(lines) for lines in self.lines)
+
     def finish(self, tail=16):
         end = max(len(lines) for lines in self.lines) + tail
         for lane in range(LANES):

@@ -17,8 +17,11 @@ MAX_GAP = 8
 STALE_ENTRIES = 24
 
 # The elastic buffers hold 64 entries. The model reads with no crossing
-# delay, so it keeps a margin below that.
+# delay, so while the core runs it keeps a margin below that. While the core
+# clock is stopped nothing is read, and the full size applies.
+BUFFER_ENTRIES = 64
 BUFFER_LIMIT = 48
+UNLIMITED = 1 << 30
 COUNTER_MAX = 0xFFFF
 
 # Lines around a reset: rows that arrive this long before it have surely
@@ -27,6 +30,12 @@ COUNTER_MAX = 0xFFFF
 DRAIN_LINES = 24
 RESTART_LINES = 48
 CORE_CYCLES_PER_LINE = 3
+
+# Lanes are quiet from STOP_SETTLE_LINES before a restart of the core clock,
+# so that the receivers have settled, to STOP_RESTART_LINES after it, so that
+# the core has read the 64 queued rows and the slip entry.
+STOP_SETTLE_LINES = 8
+STOP_RESTART_LINES = 128
 
 
 def classify(block, lane):
@@ -44,11 +53,15 @@ def classify(block, lane):
 
 
 class LaneReceiver:
-    """Header check, descrambler and row-count bookkeeping of one lane.
+    """Header check, descrambler and row-count bookkeeping of one lane, one lane cycle at a time.
 
     After reset there is no last count, so the first row block is taken as
     it is, and a data block is erased until one data block has given the
-    descrambler its history.
+    descrambler its history. The receiver writes one entry a cycle, or the
+    erased rows of a gap together with the row after them. Erased rows are
+    counted as written ahead, one for each missing block while there is
+    room. A row that finds the write slot taken waits in a one-entry
+    register, and a slip entry that finds no room is owed until there is.
     """
 
     def __init__(self, lane):
@@ -58,40 +71,94 @@ class LaneReceiver:
     def reset(self):
         self.last_count = None
         self.missing = 0
+        self.ahead = 0
         self.history = None
+        self.slip_owed = False
+        self.held = None
 
-    def receive(self, valid, block):
+    def lose_row(self):
+        self.slip_owed = True
+        self.last_count = None
+
+    def receive(self, valid, block, room=None):
+        """Entries that one lane line adds to the buffer.
+
+        room is the number of entries that the buffer can still take, or None
+        while the core reads, when the model takes the buffer as never full.
+        """
         kind = classify(block, self.lane) if valid else "error"
+        free = UNLIMITED if room is None else room
+        entries = []
+
+        # entries owed from earlier lines go first
+        busy = queued = False
+        if self.held is not None:
+            busy = True
+            if free > 0:
+                entries.append(self.held)
+                self.held = None
+                free -= 1
+                queued = not self.slip_owed
+        elif self.slip_owed:
+            busy = True
+            if free > 0:
+                entries.append((SLIP, None, 0))
+                self.slip_owed = False
+                free -= 1
+                queued = True
+
         if kind == "error":
-            self.missing += 1
-            return []
+            self.missing = min(self.missing + 1, MAX_GAP + 1)
+            if self.last_count is None:
+                self.history = None
+            elif self.missing > MAX_GAP:
+                self.last_count = None
+                self.history = None
+                self.ahead = 0
+                if not busy and free > 0:
+                    entries.append((SLIP, None, 0))
+                else:
+                    self.slip_owed = True
+            elif not busy and self.ahead < free:
+                self.ahead += 1
+            return entries
         if kind == "idle":
-            return []
+            return entries
 
         scrambled = (block >> 2) & MASK_64
         count = row_count_of(scrambled) if kind == "data" else (block >> 62) & 15
-        entries = []
-        if self.last_count is not None:
-            lost = (count - self.last_count - 1) & 15
-            if self.missing > MAX_GAP or lost > self.missing:
-                entries.append((SLIP, None, count & 3))
-            else:
-                for j in range(1, lost + 1):
-                    entries.append((ERASED, None, (self.last_count + j) & 3))
-            if lost >= 1:
-                self.history = None
+        lost = 0 if self.last_count is None else (count - self.last_count - 1) & 15
+        slip = lost > self.ahead
 
         if kind == "marker":
-            entries.append((MARKER, None, count & 3))
-        elif self.history is None:
-            entries.append((ERASED, None, count & 3))
+            row = (MARKER, None, count & 3)
+        elif self.history is None or lost >= 1:
+            row = (ERASED, None, count & 3)
         else:
-            entries.append((DATA, unpack_symbols(descramble(scrambled, self.history)), count & 3))
+            row = (DATA, unpack_symbols(descramble(scrambled, self.history)), count & 3)
+        erased = [] if slip else [(ERASED, None, (count - lost + j) & 3) for j in range(lost)]
+
+        # Lost data blocks still give the descrambler its history.
         if kind == "data":
             self.history = scrambled >> 6
-
+        elif lost >= 1:
+            self.history = None
         self.last_count = count
         self.missing = 0
+        self.ahead = 0
+
+        if slip:
+            if not busy and free > 0:
+                entries.append((SLIP, None, 0))
+                self.held = row
+            else:
+                self.lose_row()
+        elif not busy and len(erased) < free:
+            entries.extend(erased + [row])
+        elif queued:
+            self.held = row
+        else:
+            self.lose_row()
         return entries
 
 
@@ -167,14 +234,20 @@ class Deskew:
 
 
 class Link:
-    """Lane lines through receivers, buffers and deskew into one datapath, with resets.
+    """Lane lines through receivers, buffers and deskew into one datapath, with resets and core clock stops.
 
     Entries reach the deskew in the line where they are written, so the model
     takes no account of crossing delays. That is exact as long as the deskew
-    only ever waits on content, which holds everywhere except around a reset,
-    so the model checks the traffic there. Before a core reset, the groups
-    that enter depend on timing: the model takes every row that arrived
-    before it, and counts as sure those that arrived DRAIN_LINES earlier.
+    only ever waits on content, which holds everywhere except around a reset
+    or a stop of the core clock, so the model checks the traffic there.
+    Before a core reset, the groups that enter depend on timing: the model
+    takes every row that arrived before it, and counts as sure those that
+    arrived DRAIN_LINES earlier. While the core clock is stopped the deskew
+    reads nothing and each buffer takes BUFFER_ENTRIES entries. A stop in
+    flowing traffic (kind "stop_flowing") is left out of the run: the rows
+    that enter around it depend on timing, so a core reset must follow it
+    before the next marker row, and only rows that arrived DRAIN_LINES
+    before the stop count as sure.
     """
 
     def __init__(self, test_phases=8, setup=()):
@@ -186,6 +259,7 @@ class Link:
         self.segments = [[]]
         self.sure_outputs = []
         self.missing_lines = set()
+        self.uncertain = None
 
     def new_datapath(self, setup):
         names = {0x02: "control", 0x03: "lms_step", 0x04: "dc_i", 0x05: "dc_q", 0x06: "gain", 0x07: "cross"}
@@ -194,6 +268,28 @@ class Link:
     @staticmethod
     def hold_lines(event):
         return -(-event["hold"] // CORE_CYCLES_PER_LINE) if event["kind"] == "core" else event["hold"]
+
+    @staticmethod
+    def quiet(lines, first, end, what):
+        for lane in range(LANES):
+            for line in range(max(first, 0), min(end, len(lines[lane]))):
+                valid, block = lines[lane][line]
+                if not valid or classify(block, lane) != "idle":
+                    raise ValueError(f"lane {lane} line {line} is not an idle {what}")
+
+    def check_stop(self, lines, event, index):
+        """A stop of the core clock must not decide which rows enter, so the traffic around it is held to these rules.
+
+        Every lane carries idles for DRAIN_LINES before the stop, so the
+        deskew has read every entry and the buffers are empty, and from
+        STOP_SETTLE_LINES before the restart to STOP_RESTART_LINES after it.
+        Rows that arrive in between fill the buffers while nothing is read.
+        """
+        restart = index + self.hold_lines(event)
+        self.quiet(lines, index - DRAIN_LINES, index, "before the core clock stop")
+        self.quiet(lines, restart - STOP_SETTLE_LINES, restart + STOP_RESTART_LINES, "around the core clock restart")
+        if any(self.deskew.buffers):
+            raise ValueError(f"a buffer is not empty at the core clock stop at line {index}")
 
     def check_reset(self, lines, event, index):
         """A reset must not decide which rows enter, so the traffic around it is held to these rules.
@@ -232,11 +328,18 @@ class Link:
         held = {}
         for index in range(total):
             event = starts.get(index)
-            if event is not None:
-                self.check_reset(lines, event, index)
-                self.begin_reset(event, index)
-                key = "core" if event["kind"] == "core" else event["lane"]
+            if event is not None and event["kind"] == "stop_flowing":
+                self.uncertain = (index, self.deskew.marker_count)
+            elif event is not None:
+                if event["kind"] == "stop":
+                    self.check_stop(lines, event, index)
+                else:
+                    self.check_reset(lines, event, index)
+                    self.begin_reset(event, index)
+                key = event["lane"] if event["kind"] == "lane" else event["kind"]
                 held[key] = index + self.hold_lines(event)
+            # true in the restart line as well, where the buffers are still full
+            stopped = "stop" in held
             held = {key: end for key, end in held.items() if end > index}
 
             for lane in range(LANES):
@@ -245,21 +348,32 @@ class Link:
                 valid, block = lines[lane][index]
                 if not valid or classify(block, lane) == "error":
                     self.missing_lines.add(index)
-                entries = self.receivers[lane].receive(valid, block)
+                room = BUFFER_ENTRIES - len(self.deskew.buffers[lane]) if "stop" in held else None
+                entries = self.receivers[lane].receive(valid, block, room)
                 if "core" not in held:
                     self.deskew.buffers[lane].extend(entries)
 
-            if max(len(buffer) for buffer in self.deskew.buffers) > BUFFER_LIMIT:
+            if not stopped and max(len(buffer) for buffer in self.deskew.buffers) > BUFFER_LIMIT:
                 raise ValueError(f"a buffer would fill near line {index}")
+            if "stop" in held:
+                continue
 
             for raw, erased, start in self.deskew.groups():
                 self.segments[-1].append((raw, erased, start, index))
                 self.datapath.push(raw, erased, start)
+        if self.uncertain is not None:
+            raise ValueError(f"no core reset follows the core clock stop at line {self.uncertain[0]}")
         return self
 
     def begin_reset(self, event, index):
         if event["kind"] == "core":
-            sure = sum(1 for group in self.segments[-1] if group[3] < index - DRAIN_LINES)
+            horizon = index
+            if self.uncertain is not None:
+                horizon, markers = self.uncertain
+                if self.deskew.marker_count != markers:
+                    raise ValueError(f"a marker row enters between the core clock stop at line {horizon} and the core reset")
+                self.uncertain = None
+            sure = sum(1 for group in self.segments[-1] if group[3] < horizon - DRAIN_LINES)
             self.sure_outputs.append(max(0, sure - OUTPUT_GROUPS))
             self.words.extend(self.datapath.output())
             self.segments.append([])

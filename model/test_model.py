@@ -155,6 +155,73 @@ def check_lane_receiver(expected_kinds=RECEIVER_KINDS):
             assert (lane, tuple(symbols)) in builder.truth
 
 
+# Lane receiver at a full buffer
+
+def full_buffer_entries(fault, capacity, first=1, stop_row=20, restart_row=45):
+    # Sixty rows on lane 1. The core stops from one row to another, and the
+    # buffer then takes capacity entries. With the defaults the fault falls
+    # on row 28, where the buffer fills.
+    lane = 1
+    builder = LinkBuilder(SymbolSource(1, 9), 9, first_row=first, preamble=0)
+    builder.send_rows(60)
+    builder.finish()
+    fault(builder, lane)
+    stop, restart = builder.row_line[lane][stop_row], builder.row_line[lane][restart_row]
+
+    receiver = LaneReceiver(lane)
+    entries = []
+    written = 0
+    for line, (valid, block) in enumerate(builder.lines[lane]):
+        room = capacity - written if stop <= line < restart else None
+        new = receiver.receive(valid, block, room)
+        written += len(new) if stop <= line < restart else 0
+        entries.extend(new)
+    for index, (kind, symbols, _) in enumerate(entries):
+        if kind == DATA:
+            assert (lane, tuple(symbols)) in builder.truth, f"data entry {index} is no row that was sent"
+    return [kind for kind, _, _ in entries]
+
+
+FULL_BUFFER_FAULTS = {
+    "row": lambda builder, lane: None,
+    "three rows dropped": lambda builder, lane: builder.drop_row_span(lane, 28, 3),
+    "nine blocks dropped": lambda builder, lane: builder.drop_blocks(lane, 28, 9),
+    "two rows as idles": lambda builder, lane: builder.idles_for_rows(lane, 28, 2),
+}
+
+
+def check_full_buffer():
+    before = [ERASED] + [DATA] * 18 + [DATA] * 8
+
+    # However the first row that finds no room arrives, it and the rest of
+    # the stop are lost, and one slip entry goes before row 45. The rows
+    # after it are data, because lost data blocks still feed the descrambler.
+    for name, fault in FULL_BUFFER_FAULTS.items():
+        assert full_buffer_entries(fault, 8) == before + [SLIP] + [DATA] * 16, name
+
+    # Room for two of three erased rows: a slip entry, then row 31 (erased)
+    # and row 32 from the one-entry register. Row 33 is lost, so is row 45,
+    # which arrives while the register empties, and a second slip entry
+    # goes before row 46.
+    three_rows = FULL_BUFFER_FAULTS["three rows dropped"]
+    assert full_buffer_entries(three_rows, 10) == before + [SLIP, ERASED, DATA, SLIP] + [DATA] * 15
+
+    # Room for the three erased rows but not for row 31: the erased rows
+    # are never committed and the row is lost. The room is still there, so
+    # the slip entry follows at once, then rows 32 and 33, and row 34 waits
+    # in the register until the restart. Row 45 is lost as above.
+    assert full_buffer_entries(three_rows, 11) == before + [SLIP, DATA, DATA, DATA, SLIP] + [DATA] * 15
+
+
+def check_full_buffer_marker_restart():
+    # The buffer fills at row 4084, and the restart comes with marker row 4096.
+    # Row 4095 is lost with no missing block, a good idle in its place. The
+    # marker is the first row after the slip entry and is taken with any
+    # count, so row 4097 is descrambled with the history of row 4094.
+    full_buffer_entries(lambda builder, lane: builder.idles_for_rows(lane, 4095, 1), 8,
+                        first=4056, stop_row=4076, restart_row=4096)
+
+
 # Deskew
 
 def check_deskew_markers(lost_lane, late_lane, delay=8):
@@ -224,6 +291,14 @@ def test_lane_receiver():
     check_lane_receiver()
 
 
+def test_lane_receiver_full_buffer():
+    check_full_buffer()
+
+
+def test_lane_receiver_full_buffer_marker_restart():
+    check_full_buffer_marker_restart()
+
+
 def test_deskew_stale_marker():
     check_deskew()
 
@@ -233,6 +308,9 @@ def test_deskew_stale_marker():
 # to it. Noiseless, the error reaches 6 binary units at some offsets.
 KNOWN_MISSES = {
     "test_phase_tracking_one_fine_step": "interpolation error up to 1.5 fine steps (floor of q)",
+    "test_lane_receiver_full_buffer_marker_restart":
+        "the row after a slip entry for a full buffer has no count check, so a row lost without a trace "
+        "before a marker there leaves the next data block with the wrong history",
 }
 
 

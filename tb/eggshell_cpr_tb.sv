@@ -16,6 +16,11 @@ module eggshell_cpr_tb;
   localparam int InitialSettleCycles = 16;
   localparam int SettleCycles = 4;
 
+  // After a core clock stop the core reads its 64 queued rows and the slip entry in about 200 cycles,
+  // and quiet lanes resume 128 lines (384 cycles) after the restart.
+  localparam int StopReadLines = 40;
+  localparam int StopSettleCycles = 600;
+
   // Register map
   localparam logic [7:0] RegId = 8'h00;
   localparam logic [7:0] RegConfig = 8'h01;
@@ -28,6 +33,7 @@ module eggshell_cpr_tb;
   localparam logic [7:0] RegStatus = 8'h08;
   localparam logic [7:0] RegPhase = 8'h09;
   localparam logic [7:0] RegErasedCount = 8'h10;
+  localparam logic [7:0] RegSlipCount = 8'h14;
   localparam logic [7:0] RegRealignCount = 8'h18;
   localparam logic [7:0] RegMarkerCount = 8'h19;
   localparam logic [7:0] RegGroupCount = 8'h1A;
@@ -84,6 +90,7 @@ module eggshell_cpr_tb;
 
   longint      core_period_fs = 909000;
   bit          clocks_ready = 1'b0;
+  bit          core_clock_stopped = 1'b0;
   bit          playback = 1'b0;
   wire  [3:0]  lane_clock;
   wire  [3:0]  lane_valid;
@@ -167,6 +174,7 @@ module eggshell_cpr_tb;
 
   // Core clock
   // Edges fall on absolute times in fs, rounded to ps, which keeps the mean period exact at +/-200 ppm.
+  // A stop leaves out rising edges only, so the clock stays low and keeps its phase.
   initial begin : core_clock
     longint edges;
     longint edge_fs;
@@ -176,7 +184,8 @@ module eggshell_cpr_tb;
       edges++;
       edge_fs = edges * core_period_fs / 2;
       #(((edge_fs + 500) / 1000) - $time);
-      core_clk = ~core_clk;
+      if (edges % 2 == 0) core_clk = 1'b0;
+      else if (!core_clock_stopped) core_clk = 1'b1;
     end
   end
 
@@ -780,7 +789,41 @@ module eggshell_cpr_tb;
     if (value !== 32'h45435052) fail($sformatf("read taken by the capture pulses returned %h", value));
   endtask
 
-  // Mid-run resets and captures
+  // Core clock stop. Every buffer fills, so each lane writes a slip entry and the deskew loses
+  // alignment. With the lanes quiet at the restart exactly one slip entry a lane is written; with
+  // rows still arriving a buffer can fill again, so there it is at least one.
+  task automatic core_clock_stop(input int reference, input int trigger, input int hold, input bit exact);
+    logic [31:0] value;
+    logic [31:0] status_before;
+    logic [31:0] realign_before;
+    logic [31:0] slip_before [4];
+    wait (int'(lane_driven[reference]) >= trigger - StopReadLines);
+    read_register(RegStatus, status_before);
+    read_register(RegRealignCount, realign_before);
+    for (int k = 0; k < 4; k++) read_register(RegSlipCount + 8'(k), slip_before[k]);
+    if (int'(lane_driven[reference]) >= trigger) fail("register reads ran into the core clock stop");
+    if (status_before !== 32'h1F) fail($sformatf("STATUS %h before the core clock stop, expected 1f", status_before));
+
+    wait (int'(lane_driven[reference]) >= trigger);
+    core_clock_stopped = 1'b1;
+    wait (int'(lane_driven[reference]) >= trigger + hold);
+    core_clock_stopped = 1'b0;
+
+    wait_cycles(StopSettleCycles);
+    read_register(RegStatus, value);
+    if (value !== 32'h0F) fail($sformatf("STATUS %h after the core clock stop, expected 0f (every lane up, unaligned)", value));
+    read_register(RegRealignCount, value);
+    if (value !== realign_before + 32'd1)
+      fail($sformatf("REALIGN_COUNT %0d after the core clock stop, expected %0d", value, realign_before + 32'd1));
+    for (int k = 0; k < 4; k++) begin
+      read_register(RegSlipCount + 8'(k), value);
+      if (exact ? value !== slip_before[k] + 32'd1 : value <= slip_before[k])
+        fail($sformatf("SLIP_COUNT_%0d %0d after the core clock stop, expected %s%0d", k, value, exact ? "" : "at least ",
+                       slip_before[k] + 32'd1));
+    end
+  endtask
+
+  // Mid-run resets, captures and core clock stops
   task automatic run_events();
     logic [31:0] value;
     logic [31:0] realign_before;
@@ -839,6 +882,8 @@ module eggshell_cpr_tb;
         pause_line[reference] = trigger;
         capture_lines[reference] = hold;
         if (i + 1 == event_count || event_list[i + 1][71:68] != 4'd3) scan_capture();
+      end else if (kind == 4'd4 || kind == 4'd5) begin
+        core_clock_stop(reference, trigger, hold, kind == 4'd4);
       end else begin
         fail($sformatf("event %0d has unknown kind %0d", i, kind));
       end
