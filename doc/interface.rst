@@ -272,15 +272,12 @@ register and follows it.
        same cycle waits in the register and follows it
 
 The rows lost are therefore those that arrive from the first one that finds
-no room until the slip entry is written. Lost blocks still count for the
-descrambler. A lost data block is the history of the next one, so the data
-block after the slip entry is written as data, unless a block went missing
-in between. The row count is forgotten, so the row after the slip entry is
-taken with any count, as after a reset. Note that this leaves a row that is
-lost with no missing block (a good idle in its place) unseen when it comes
-just before that row. If that row is a marker row, the data block after it
-is descrambled with the wrong history and sent as data once the deskew
-aligns on that marker row.
+no room until the slip entry is written. The row count is forgotten, so the
+row after the slip entry is taken with any count, as after a reset. A row
+lost on the link just before it (a good idle in its place) would then go
+unseen, so the descrambler history is forgotten too, and the first data
+block after the slip entry is written as an erased row. Its scrambled
+payload serves as history for the next one.
 
 The slip entry comes after every row written before the buffer filled, and
 the deskew reads and sends those rows as usual. SLIP_COUNT_k advances when

@@ -79,6 +79,7 @@ class LaneReceiver:
     def lose_row(self):
         self.slip_owed = True
         self.last_count = None
+        self.history = None
 
     def receive(self, valid, block, room=None):
         """Entries that one lane line adds to the buffer.

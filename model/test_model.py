@@ -194,30 +194,32 @@ def check_full_buffer():
     before = [ERASED] + [DATA] * 18 + [DATA] * 8
 
     # However the first row that finds no room arrives, it and the rest of
-    # the stop are lost, and one slip entry goes before row 45. The rows
-    # after it are data, because lost data blocks still feed the descrambler.
+    # the stop are lost, and one slip entry goes before row 45. Without a
+    # row count the history is dropped too, so row 45 is erased and the rows
+    # after it are data.
     for name, fault in FULL_BUFFER_FAULTS.items():
-        assert full_buffer_entries(fault, 8) == before + [SLIP] + [DATA] * 16, name
+        assert full_buffer_entries(fault, 8) == before + [SLIP, ERASED] + [DATA] * 15, name
 
     # Room for two of three erased rows: a slip entry, then row 31 (erased)
     # and row 32 from the one-entry register. Row 33 is lost, so is row 45,
     # which arrives while the register empties, and a second slip entry
-    # goes before row 46.
+    # goes before row 46, which is erased.
     three_rows = FULL_BUFFER_FAULTS["three rows dropped"]
-    assert full_buffer_entries(three_rows, 10) == before + [SLIP, ERASED, DATA, SLIP] + [DATA] * 15
+    assert full_buffer_entries(three_rows, 10) == before + [SLIP, ERASED, DATA, SLIP, ERASED] + [DATA] * 14
 
     # Room for the three erased rows but not for row 31: the erased rows
     # are never committed and the row is lost. The room is still there, so
-    # the slip entry follows at once, then rows 32 and 33, and row 34 waits
-    # in the register until the restart. Row 45 is lost as above.
-    assert full_buffer_entries(three_rows, 11) == before + [SLIP, DATA, DATA, DATA, SLIP] + [DATA] * 15
+    # the slip entry follows at once, then rows 32 (erased) and 33, and row
+    # 34 waits in the register until the restart. Row 45 is lost as above.
+    assert full_buffer_entries(three_rows, 11) == before + [SLIP, ERASED, DATA, DATA, SLIP, ERASED] + [DATA] * 14
 
 
 def check_full_buffer_marker_restart():
     # The buffer fills at row 4084, and the restart comes with marker row 4096.
     # Row 4095 is lost with no missing block, a good idle in its place. The
     # marker is the first row after the slip entry and is taken with any
-    # count, so row 4097 is descrambled with the history of row 4094.
+    # count, so row 4097 has no trusted history and must be erased, not
+    # descrambled with the history of row 4094.
     full_buffer_entries(lambda builder, lane: builder.idles_for_rows(lane, 4095, 1), 8,
                         first=4056, stop_row=4076, restart_row=4096)
 
@@ -308,9 +310,6 @@ def test_deskew_stale_marker():
 # to it. Noiseless, the error reaches 6 binary units at some offsets.
 KNOWN_MISSES = {
     "test_phase_tracking_one_fine_step": "interpolation error up to 1.5 fine steps (floor of q)",
-    "test_lane_receiver_full_buffer_marker_restart":
-        "the row after a slip entry for a full buffer has no count check, so a row lost without a trace "
-        "before a marker there leaves the next data block with the wrong history",
 }
 
 

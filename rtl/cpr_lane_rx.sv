@@ -239,6 +239,7 @@ module cpr_lane_rx #(
         end else begin
           next_slip_owed = 1'b1;
           next_count_known = 1'b0;
+          next_history_known = 1'b0;
         end
       end else if (!slot_busy && (7'(row_offset) < room)) begin
         slot_en = 1'b1;
@@ -249,9 +250,11 @@ module cpr_lane_rx #(
         next_held_valid = 1'b1;
         next_held_entry = row_entry;
       end else begin
-        // No room: the block is lost and a slip entry follows
+        // No room: the block is lost and a slip entry follows. Without a count the next row cannot show
+        // a row lost before it, so the history is dropped too.
         next_slip_owed = 1'b1;
         next_count_known = 1'b0;
+        next_history_known = 1'b0;
       end
     end
   end
