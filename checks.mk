@@ -16,7 +16,7 @@ ROUTED_STAGE ?= $(basename $(lastword $(sort $(wildcard $(RESULTS_DIR)/5_[2-9]_*
 
 OWN_CHECKS := check-scan check-xprop check-slvt check-gray check-clocks check-outline
 
-.PHONY: own-checks $(OWN_CHECKS) check-slvt-synth
+.PHONY: own-checks $(OWN_CHECKS) check-slvt-synth clock-tree-report
 
 SIGNOFF_CHECKS += own-checks
 
@@ -55,7 +55,7 @@ check-slvt-synth:
 # Timing checks of our own at the slow and the fast corner
 # The routed layout has a SPEF file for each corner, and without one the parasitics are estimated
 # from placement. Both corners run even when the first misses, and the noise of reading the views is
-# left out.
+# left out. A second argument names a script other than flow/check_NAME.tcl.
 define corner_check
 	@if [ -z "$(LAYOUT_STAGE)" ]; then echo "check-$(1) FAIL: no placed layout in $(RESULTS_DIR)"; exit 1; fi; \
 	status=0; \
@@ -64,7 +64,7 @@ define corner_check
 	  spef=$(LAYOUT_STAGE)_$${pair#*,}.spef; \
 	  if [ ! -f $$spef ]; then spef=""; fi; \
 	  log=$(CHECKS_DIR)/$(1)_$$corner.log; \
-	  CORNER=$$corner STAGE_IN=$(LAYOUT_STAGE) SPEF=$$spef $(PNR) -exit -no_init flow/check_$(1).tcl \
+	  CORNER=$$corner STAGE_IN=$(LAYOUT_STAGE) SPEF=$$spef $(PNR) -exit -no_init flow/$(or $(2),check_$(1)).tcl \
 	    > $$log 2>&1 || status=1; \
 	  grep -v -e '^read ' -e '^\[INFO' -e '^generated-by' $$log; \
 	done; \
@@ -76,6 +76,11 @@ check-gray: | $(CHECKS_DIR)
 
 check-clocks: | $(CHECKS_DIR)
 	$(call corner_check,clocks)
+
+# Clock tree structure for the run records: cells by level, and the paths to the first and last
+# registers and to every memory
+clock-tree-report: | $(CHECKS_DIR)
+	$(call corner_check,clock_tree,report_clock_tree)
 
 # Outline, utilization and layers
 # The floorplan check of the flow covers the outline, the starting utilization and signal wires on

@@ -122,11 +122,48 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [get_nets scan_clk] -buffer_name scan_clk_port \
   -net_name scan_clk_port
 
+# Trunks from the clock pins
+# The core clock pin stands at the middle of the south edge and its clock switch near the middle of the
+# die. The tree builder drives that wire from the buffer at the pin and adds a second buffer beside the
+# switch, with nothing else on the wire. Such a repeater is taken out, so that the buffer at the pin drives
+# the switch itself, which saves one cell delay on every register of the clock.
+foreach clock [all_clocks] {
+  set port [get_name [get_property $clock sources]]
+  set pin_buffers [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $pin_buffers] != 1} {
+    continue
+  }
+  set trunk [[[lindex $pin_buffers 0] getInst] findITerm Y]
+  if {$trunk eq "NULL"} {
+    continue
+  }
+  set trunk [$trunk getNet]
+  set loads [lmap term [$trunk getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set repeater [[lindex $loads 0] getInst]
+  set below [[$repeater findITerm Y] getNet]
+  set moved 0
+  foreach term [$below getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $trunk
+      incr moved
+    }
+  }
+  puts [format "%s: repeater %s (%s) taken off the trunk, %d loads moved up" $port \
+    [$repeater getName] [[$repeater getMaster] getName] $moved]
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $below
+}
+
 # Memories on the register tree
-# From each pin's old driver the tree is followed through its buffers to the leaf buffers, which drive
-# registers. The memory gets a twin of a leaf buffer, standing beside it and driving its clock pin alone.
-# The twin hangs on the net above a leaf whose registers see about the median arrival of the tree, the one
-# of those whose driver stands nearest, so that the memory is clocked with the registers around it.
+# A memory clock pin loads its driver like about fifty register clock pins, and most memories stand apart
+# from their registers. Each memory therefore gets a copy of a register branch: a feed buffer beside a
+# pre-leaf buffer, on the same input net, and a leaf buffer beside the memory clock pin. The feed alone
+# drives the long wire, and the branch copied is the nearest one whose registers see about the median
+# arrival. Memories that pick the same branch share one feed, so that its input net takes one load more.
 proc leaf_buffers {net} {
   set leaves {}
   foreach term [$net getITerms] {
@@ -159,53 +196,116 @@ proc clock_arrival {term} {
 
 estimate_parasitics -placement
 set candidates [dict create]
+set middles [dict create]
 foreach item $memory_clocks {
   set root [[lindex $item 1] getNet]
   if {[dict exists $candidates $root]} {
     continue
   }
-  set found {}
+  set found [dict create]
   foreach leaf [leaf_buffers $root] {
     lassign $leaf buffer register_clock
-    lappend found [list [[$buffer findITerm A] getNet] [$buffer getMaster] [clock_arrival $register_clock]]
+    set pre_leaf [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$pre_leaf eq "NULL" || ![string match BUF* [[[$pre_leaf getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend found [$pre_leaf getInst] [clock_arrival $register_clock]
   }
-  set arrivals [lsort -real [lmap candidate $found {lindex $candidate 2}]]
+  set arrivals [lsort -real [concat {*}[dict values $found]]]
   set middle [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set near_middle [lmap candidate $found {
-    expr {abs([lindex $candidate 2] - $middle) <= $memory_arrival_window ? $candidate : [continue]}
-  }]
+  set near_middle {}
+  dict for {pre_leaf leaf_arrivals} $found {
+    set mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+    if {abs($mean - $middle) <= $memory_arrival_window} {
+      lappend near_middle $pre_leaf
+    }
+  }
+  if {[llength $near_middle] == 0} {
+    error "No pre-leaf buffer of [$root getName] has its leaves within $memory_arrival_window ps of the median"
+  }
   dict set candidates $root $near_middle
-  puts [format "%s: %d leaves from %.1f to %.1f ps, median %.1f ps, %d within %.0f ps of it" [$root getName] \
-    [llength $found] [lindex $arrivals 0] [lindex $arrivals end] $middle [llength $near_middle] $memory_arrival_window]
+  dict set middles $root $middle
+  puts [format "%s: %d pre-leaf buffers over leaves from %.1f to %.1f ps, median %.1f ps, %d within %.0f ps of it" \
+    [$root getName] [dict size $found] [lindex $arrivals 0] [lindex $arrivals end] $middle [llength $near_middle] \
+    $memory_arrival_window]
 }
 
-set index 0
+set groups [dict create]
 foreach item $memory_clocks {
   lassign $item term driver
   lassign [$term getAvgXY] placed x y
   set best ""
-  foreach candidate [dict get $candidates [$driver getNet]] {
-    lassign $candidate net master arrival
-    lassign [[$net getFirstOutput] getAvgXY] placed driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  foreach pre_leaf [dict get $candidates [$driver getNet]] {
+    lassign [$pre_leaf getLocation] pre_leaf_x pre_leaf_y
+    set distance [expr {abs($pre_leaf_x - $x) + abs($pre_leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_master $master
+      set best $pre_leaf
       set best_distance $distance
     }
   }
-  set twin [odb::dbInst_create $block $best_master clkbuf_memory_$index]
-  set twin_net [odb::dbNet_create $block clknet_memory_$index]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect $best
-  [$twin findITerm Y] connect $twin_net
-  $term connect $twin_net
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  puts [format "%s/%s on %s beside it, %s %.1f um up the tree" [[$term getInst] getName] \
-    [[$term getMTerm] getName] [$twin getName] [$best getName] [microns $best_distance]]
-  incr index
+  dict lappend groups $best [list $term $best_distance $driver]
 }
+
+set memory_buffers {}
+set feed_master [[ord::get_db] findMaster $memory_feed_buffer]
+set twin_master [[ord::get_db] findMaster $memory_clock_buffer]
+set feed_groups [dict create]
+set feeds 0
+set index 0
+dict for {pre_leaf members} $groups {
+  set feed [odb::dbInst_create $block $feed_master clkbuf_memory_feed_$feeds]
+  set feed_net [odb::dbNet_create $block clknet_memory_feed_$feeds]
+  incr feeds
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect [[$pre_leaf findITerm A] getNet]
+  [$feed findITerm Y] connect $feed_net
+  $feed setLocation {*}[$pre_leaf getLocation]
+  $feed setPlacementStatus PLACED
+  lappend memory_buffers [get_cells [$feed getName]]
+  foreach member $members {
+    lassign $member term distance driver
+    lassign [$term getAvgXY] placed x y
+    set twin [odb::dbInst_create $block $twin_master clkbuf_memory_$index]
+    set twin_net [odb::dbNet_create $block clknet_memory_$index]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $feed_net
+    [$twin findITerm Y] connect $twin_net
+    $term connect $twin_net
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    lappend memory_buffers [get_cells [$twin getName]]
+    puts [format "%s/%s on %s beside it, fed by %s beside %s, %.1f um away" [[$term getInst] getName] \
+      [[$term getMTerm] getName] [$twin getName] [$feed getName] [$pre_leaf getName] [microns $distance]]
+    incr index
+  }
+  dict set feed_groups $feed [list [$driver getNet] [lmap member $members {lindex $member 0}]]
+}
+
+# Early feeds
+# A feed that drives several memories or a long wire can leave them later than the median register of
+# its tree, and the latest memory then sets the insertion delay. Such a feed is moved up the tree one
+# buffer at a time, beside the buffer that drove its input, until its memories arrive no later than
+# that median. An early memory clock also gives the memories' long read paths more time.
+dict for {feed group} $feed_groups {
+  lassign $group root terms
+  set middle [dict get $middles $root]
+  while {1} {
+    estimate_parasitics -placement
+    set latest [tcl::mathfunc::max {*}[lmap term $terms {clock_arrival $term}]]
+    set above [[[$feed findITerm A] getNet] getFirstOutput]
+    if {$latest <= $middle || $above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
+      break
+    }
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect [[[$above getInst] findITerm A] getNet]
+    $feed setLocation {*}[[$above getInst] getLocation]
+    puts [format "%s: memories at %.1f ps against a median of %.1f ps, moved up beside %s" [$feed getName] \
+      $latest $middle [[$above getInst] getName]]
+  }
+}
+
+# Later repairs would resize or take out the hand-placed buffers.
+set_dont_touch $memory_buffers
 global_connect
 
 detailed_placement

@@ -64,6 +64,8 @@ set clock_cluster_size 24
 set clock_cluster_diameter 20
 set clock_skew_target 50
 set memory_arrival_window 10
+set memory_feed_buffer BUFx16f_ASAP7_75t_L
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
 
 # timing repair, ps
 set setup_margin 10
