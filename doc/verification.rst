@@ -244,7 +244,8 @@ does not run. ``scan_in`` is always 0, and ``scan_out`` is not read.
    * - ``skew_ppm``
      - lanes skewed by 0, 8, 3 and 6 blocks, with clock periods of +545,
        -545, +545 and -545 fs (+/-200 ppm)
-     - no lost or repeated symbol
+     - no lost or repeated symbol, and two result lines on skew, clock
+       periods and symbol counts (see Skew and clock offset)
    * - ``reset_core``
      - a core reset of 40 core cycles about 100 rows before a marker row,
        with rows flowing on every lane
@@ -320,18 +321,26 @@ does not run. ``scan_in`` is always 0, and ``scan_out`` is not read.
        The lanes are quiet before the stop and around the restart. Output
        resumes at marker row 4096. Then ``core_clk`` stops for 240 lane
        cycles while rows flow, and a core reset 400 rows later ends that
-       stretch.
+       stretch. Two more stops of 227 lane cycles end just before marker
+       rows 12288 and 16384. The 67 rows from 68 before the marker row to 2
+       before it come while the clock is stopped, so the last three are
+       lost, and the row before the marker row is an idle on every lane.
+       Each lane loses its last row once as a plain row and once as a count
+       jump after two rows replaced by idles (lanes 1 and 3 at the first of
+       these stops, lanes 0 and 2 at the second).
      - STATUS 0x1F before each stop and 0x0F 600 cycles after it,
-       REALIGN_COUNT one more, SLIP_COUNT_0 to 3 one more after the first
-       stop (lane 0's first row after the restart is erased with no second
-       slip entry) and at least one more after the second. Output exact
-       across the first stop, a prefix of the model's across the second (no
-       symbol of a lost row sent), exact from marker row 8192 on
+       REALIGN_COUNT one more, SLIP_COUNT_0 to 3 one more after the first,
+       third and fourth stops (lane 0's first row after the first restart
+       is erased with no second slip entry) and at least one more after the
+       second. Output exact across the first, third and fourth stops, where
+       the data row after each marker row is erased on every lane, a prefix
+       of the model's across the second (no symbol of a lost row sent), and
+       exact from marker row 8192 on
 
-The twelve runs play 57,977 lines on each lane, about 173,000 core cycles
-of traffic (the sum of the ``cycles`` figures in the sign-off bench check of
-the current bench). The sign-off command's bench check runs every run in its list,
-in CI too.
+The twelve runs play 67,285 lines on each lane, about 200,000 core cycles of
+traffic (the sum of the ``cycles`` figures in the sign-off bench check of
+the current bench), in 3.9 s of simulation. The sign-off command's bench
+check runs every run in its list, in CI too.
 
 Scan capture
 ------------
@@ -397,6 +406,33 @@ reads as ``bench_<name>``.
    * - ``traffic_start_ns``, ``traffic_end_ns``
      - times of the first and last group, the window for power analysis
 
+Skew and clock offset
+---------------------
+
+``skew_ppm`` is the specification's acceptance run for lane skew and clock
+offset, and it prints two result lines for that record before its
+comparison line. The first gives each lane's skew in blocks where the lanes
+put their first marker block on the pins, the same skew in time, and each
+lane clock's period as set (with its offset from the nominal 2,727,000 fs)
+and as measured over its rising edges. An offset of 545 fs is 199.9 ppm,
+the nearest whole fs below 200 ppm. The second line counts the symbols in
+the data blocks put on the pins, per lane and in total, split at the first
+marker row, and the symbols out (four for each valid group). The deskew
+drops the rows before the first marker row, and the last 22 groups that
+enter stay in the datapath (*Eggshell-CPR interface*, section Symbol
+output), so 88 more symbols go in after the marker row than come out. The
+lines only report, and the run is judged by its comparison with the model.
+From the sign-off bench check of the current bench::
+
+    skew_ppm lanes: skew 0 8 3 6 blocks (0.000 22.357 9.383 15.377 ns) at the first marker row;
+      clock periods 2727545 2726455 2727545 2726455 fs (+199.9 -199.9 +199.9 -199.9 ppm),
+      measured 2727.545 2726.455 2727.545 2726.455 ps
+    skew_ppm symbols: 17988 in (4497 4497 4497 4497 per lane), 48 before the first marker row
+      and 17940 after it; 17852 out (4463 valid groups x 4), 88 fewer than in after the marker row
+    skew_ppm: 4463 of 4463 groups compared, 0 differ, 0 errors
+
+The first two lines are each one line in the log, wrapped here.
+
 Resets in the cases
 -------------------
 
@@ -456,6 +492,24 @@ output is compared exactly across the stop, and the bench asks for exactly
 one more slip entry per lane. The model raises an error when a case breaks
 the rules.
 
+A restart that meets a marker row needs care. After a row lost for want of
+room the receiver has forgotten the row count, so the first row after the
+slip entry is taken with any count, and a row lost just before it with a
+good idle in its place leaves no trace. If that first row is a marker row,
+the data block after it has no trusted history. The receiver therefore
+forgets the descrambler history as well (*Eggshell-CPR interface*, section
+Full buffer), and that data block is written as an erased row. Before commit
+a8e04a0 the history was kept, and the data block was descrambled with the
+history of an older row and sent as valid data once the deskew aligned on
+the marker row. The third and fourth stops of ``buffer_full`` give this
+traffic. The row before the marker row is an idle on every lane, and every
+lane receiver loses its last row before the restart once as a plain row and
+once as a count jump, so both rules that lose a row for want of room run in
+all four receivers. The lanes stay quiet for 300 lines after such a restart,
+so that the bench reads STATUS while the deskew is still unaligned. The RTL
+from before the fix fails this run (see *Mutants on the first complete
+bench*, section The history after a full buffer).
+
 In the second (kind 5) rows flow through the stop and the restart. The rows
 that enter then depend on the crossing delays, so the model runs over the
 lines as if there were no stop, and a core reset must follow before the next
@@ -505,12 +559,12 @@ which check its parts against independent references and run first in CI.
        sequences worked out from the receiver's rules: a row, three missing
        blocks, nine missing blocks and two idles in place of rows where the
        buffer fills, and gaps with room for some or all of their erased rows
-       but not for the row after them. Every data entry must be a sent row,
-       so the descrambler must follow the lost blocks
+       but not for the row after them. The first data block after each slip
+       entry must be erased, and every data entry must be a sent row
    * - ``test_lane_receiver_full_buffer_marker_restart``
      - the buffer fills, a row is lost with a good idle in its place, and
        the first row after the slip entry is a marker row. Every data entry
-       must be a sent row. A listed miss (see below)
+       must be a sent row
    * - ``test_deskew_stale_marker``
      - a lane eight rows late aligns on the first marker row, and a lost
        marker, on a late lane or not, makes the others stale, so the rows
@@ -523,23 +577,6 @@ Known weaknesses and misses
 ---------------------------
 
 These stand open. Figures name the run that gave them.
-
-- After a buffer was full, the first row written after the slip entry is
-  not checked against the row count, while the descrambler history is
-  kept. If a data row is lost with no missing block (a good idle in its
-  place) just before that row, and that row is a marker row, the data block
-  after the marker is descrambled with the wrong history and sent as valid
-  data once the deskew aligns on the marker row. Outside a full buffer the
-  history is unknown whenever the count is, so this cannot happen there.
-  The model follows the receiver, so the bench cannot catch it. The model's
-  test ``test_lane_receiver_full_buffer_marker_restart`` fails on it as a
-  listed miss. A trial case outside the repository (a stop of ``core_clk``
-  whose rows end just before marker row 4096, with lane 0's rows 4094 and
-  4095 replaced by idles) gave RTL output equal to the model's, whose lane
-  0 symbols in the first row after that marker row are not the ones sent.
-  No bench run has this traffic, because the bench already has the twelve
-  runs that sign-off allows, and a failing ``buffer_full`` would also stop
-  the mutant check.
 
 - 64-QAM tracked poorly between test phases at 8 test phases: 0.2 to 0.4%
   wrong labels at high SNR in ``workload`` and ``reset_core`` (the
@@ -591,7 +628,10 @@ These stand open. Figures name the run that gave them.
   logic against 14; 98.5% of lines and 96.5% of branches covered against
   90 each. Not reached: the saturations of the derotator (sat12), the
   corrector (yq) and the update (sat16, sat18), and a row waiting in the
-  receiver's one-entry register while the buffer is full.
+  receiver's one-entry register while the buffer is full. No drawn mutant
+  lies on the two lines that forget the history after a row lost for want
+  of room. Copies of the RTL without them fail ``buffer_full`` instead
+  (see *Mutants on the first complete bench*).
 - The stale-marker rule hides a read side that runs on through its lane
   reset from ``reset_lane``, because the old marker entry that it reads
   again is now dropped as stale. Only the slip entry that ``errors`` leaves

@@ -17,6 +17,7 @@ CORE_RESET_CYCLES = 40
 LANE_RESET_LINES = 12
 FLOWING_STOP_LINES = 240
 STOP_LEAD_LINES = 150
+STOP_MARKER_LINES = 300
 PPM_200_FS = 545
 CHECKED_REGISTERS = (0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09,
                      0x10, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18, 0x19, 0x1A)
@@ -187,7 +188,28 @@ def buffer_full():
     builder.stop_core(stop, FLOWING_STOP_LINES, flowing=True)
     builder.send_rows(400)
     builder.reset("core", builder.end_line(), CORE_RESET_CYCLES)
-    builder.send_until(2 * 4096 + 300)
+
+    # Two more stops, whose restarts meet marker rows 12288 and 16384. The row before the
+    # marker row is an idle on every lane, so the marker row is the first row after the slip
+    # entry, with no count to show the loss, and the data block after it must be erased for
+    # want of history. Each lane loses its last row once as a plain row and once as a count
+    # jump, so every receiver drops the history in both ways. The marker row waits 300 lines,
+    # so the testbench reads the registers while the deskew is still unaligned.
+    for marker, jumps in ((3 * 4096, (1, 3)), (4 * 4096, (0, 2))):
+        full = marker - 4
+        builder.send_until(full - BUFFER_ENTRIES)
+        stop = builder.end_line() + DRAIN_LINES
+        builder.pause(stop + STOP_LEAD_LINES)
+        builder.send_until(marker - 1)
+        for lane in jumps:
+            builder.idles_for_rows(lane, full, 2)
+        restart = builder.end_line() + STOP_SETTLE_LINES
+        builder.stop_core(stop, restart - stop)
+        builder.pause(restart + STOP_MARKER_LINES)
+        builder.send_until(marker + 1)
+        for lane in range(LANES):
+            builder.idles_for_rows(lane, marker - 1, 1)
+    builder.send_until(4 * 4096 + 300)
     return builder, setup
 
 

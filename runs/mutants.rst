@@ -118,8 +118,101 @@ the gate-level check was not run. Still unreached in the receiver is a held
 row that meets a full buffer (line 152).
 
 Working the mutant through showed that, after a full buffer, the first row
-written after the slip entry is not checked against the row count while the
-descrambler history is kept. A row lost with no missing block just before a
-marker row there leaves the data block after that marker descrambled with the
-wrong history, and it is sent as valid. This is listed as a miss in
-*Eggshell-CPR verification*, with the model's test that fails on it.
+written after the slip entry was not checked against the row count while the
+descrambler history was kept. A row lost with no missing block just before a
+marker row there left the data block after that marker descrambled with the
+wrong history, and it was sent as valid.
+
+The history after a full buffer
+-------------------------------
+
+Commit a8e04a0 fixed this in the RTL. Both places where ``cpr_lane_rx``
+loses a row for want of room now forget the history with the row count:
+line 242 for a count jump with no room for its slip entry, and line 257 for
+any other row. The first data block after the slip entry is then written
+erased. *Eggshell-CPR interface*, section Full buffer, and the model follow,
+and the model's test of a marker row after a slip entry passes.
+
+``buffer_full`` now covers it with two more stops of ``core_clk``, whose
+restarts meet marker rows 12288 and 16384. The row before each marker row
+is an idle on every lane, and each lane loses its last row before the
+restart as a count jump at one stop and as a plain row at the other, so
+every receiver runs both lines. On the RTL the run passes, and the data
+row after each marker row comes out erased on every lane, as the model
+has it. On a copy of the RTL whose ``cpr_lane_rx`` is the one before the
+fix, the run fails::
+
+    ERROR 36506389 ps: group 15975 differs from the model: start expected 0 got 0
+      symbol 1 expected label 2e I   83 Q -110, got label 2e I   82 Q -111
+    ERROR 36509116 ps: group 15977 differs: expected 1000000000000000000000000 got 14e29fc348ff6e8c01e5480f0
+    ERROR 50420467 ps: register 0x10 at the end: read 00000000, expected 00000002
+    buffer_full: 29125 of 29125 groups compared, 3735 differ, 3744 errors
+    BENCH FAIL
+
+Group 15977 is the first after marker row 12288 and must be erased, with
+the start flag. The two groups before it differ in their soft values only,
+because the phase estimate looks four groups ahead. ERASED_COUNT_0 to
+ERASED_COUNT_3 read 0 where each lane has two erased rows, and the
+coefficients and PHASE differ at the end.
+
+Eight more copies each take the fix out of one of the two lines in one
+lane's receiver alone, and all eight fail the run. The first group that
+differs lies between 15975 and 15978, around marker row 12288, for line 242
+on lanes 1 and 3 and line 257 on lanes 0 and 2, or between 28249 and 28252,
+around marker row 16384, for the other four. In each, that lane's
+ERASED_COUNT reads one short. With the third stop alone, the first version
+of this change, the copies for line 242 on lanes 0 and 2 and for line 257 on
+lanes 1 and 3 passed, which is why the fourth stop swaps the lanes.
+
+The mutant check draws the same 50 mutants as before, none of them on
+these two lines, and gives the same verdicts. Survivor 103 is still caught
+by ``buffer_full``, now at the first and at the fourth stop::
+
+    ERROR 2065250 ps: SLIP_COUNT_0 3 after the core clock stop, expected          1
+    ERROR 48857895 ps: SLIP_COUNT_0 3 after the core clock stop, expected          2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off function check
+     - One quiet stop
+     - With the marker restarts
+   * - mutants over the design
+     - 30 of 30
+     - 30 of 30
+   * - mutants in control logic
+     - 20 of 20
+     - 20 of 20
+   * - lines covered
+     - 98.5% (940 of 954)
+     - 98.5% (942 of 956)
+   * - branches covered
+     - 96.5% (305 of 316)
+     - 96.5% (305 of 316)
+   * - bench check time
+     - 33 s
+     - 33.5 s
+   * - simulation of all runs
+     - 3.7 s
+     - 3.9 s
+   * - ``buffer_full`` alone
+     - 0.46 s, 25,565 cycles
+     - 1.05 s, 52,129 cycles
+
+The left column is the table above, on the RTL before the fix. The right
+column comes from ``--only design,bench``, ``--only mutants`` and ``--only
+coverage`` runs on the RTL of commit a8e04a0 with this bench and these
+cases::
+
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        20 of 20 items passed, 34 s
+    PASS  mutants      2 of 2 items passed, 296 s
+            pass all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+            pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    PASS  coverage     3 of 3 items passed, 39 s
+            pass lines: 98.536 % (at least 90), 942 of 956 covered
+            pass branches: 96.519 % (at least 90), 305 of 316 covered
+
+The points not covered are the same as before. The extended run also
+passes in the four-state simulator, which gives the same failure lines on
+the copy from before the fix. It has not run on a netlist.

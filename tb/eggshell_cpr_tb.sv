@@ -17,7 +17,8 @@ module eggshell_cpr_tb;
   localparam int SettleCycles = 4;
 
   // After a core clock stop the core reads its 64 queued rows and the slip entry in about 200 cycles,
-  // and quiet lanes resume 128 lines (384 cycles) after the restart.
+  // and quiet lanes resume at least 128 lines (384 cycles) after the restart. Where a marker row follows
+  // the restart, the lanes stay quiet until these reads are done.
   localparam int StopReadLines = 40;
   localparam int StopSettleCycles = 600;
 
@@ -97,6 +98,15 @@ module eggshell_cpr_tb;
   wire  [65:0] lane_data [4];
   wire  [31:0] lane_driven [4];
   wire  [31:0] lane_next [4];
+
+  // Lane clocks and streams as applied at the pins
+  longint      lane_rises [4] = '{0, 0, 0, 0};
+  longint      lane_first_rise_ps [4] = '{0, 0, 0, 0};
+  longint      lane_last_rise_ps [4] = '{0, 0, 0, 0};
+  int          lane_marker_line [4] = '{-1, -1, -1, -1};
+  longint      lane_marker_ps [4] = '{0, 0, 0, 0};
+  longint      lane_symbols_in [4] = '{0, 0, 0, 0};
+  longint      lane_symbols_early [4] = '{0, 0, 0, 0};
 
   // Scan capture in mid-traffic
   int          pause_line [4] = '{-1, -1, -1, -1};
@@ -208,6 +218,11 @@ module eggshell_cpr_tb;
         #(((edge_fs + 500) / 1000) - $time);
         clock = ~clock;
         edges++;
+        if (clock) begin
+          if (lane_rises[k] == 0) lane_first_rise_ps[k] = $time;
+          lane_last_rise_ps[k] = $time;
+          lane_rises[k]++;
+        end
       end
     end
 
@@ -232,6 +247,14 @@ module eggshell_cpr_tb;
       end
       valid = line[66];
       data = line[65:0];
+
+      // Symbols sent, and the first marker block
+      if (line[66] && line[1:0] == 2'b01) lane_symbols_in[k] += 3;
+      if (line[66] && line[1:0] == 2'b10 && line[9:2] == 8'h4B && lane_marker_line[k] < 0) begin
+        lane_marker_line[k] = driven;
+        lane_marker_ps[k] = $time;
+        lane_symbols_early[k] = lane_symbols_in[k];
+      end
     end
 
     assign lane_clock[k] = clock;
@@ -905,6 +928,50 @@ module eggshell_cpr_tb;
     counters_done = 1'b1;
   end
 
+  // Lane skew at the first marker row, lane clock periods, and symbols in and out
+  function automatic void report_lanes();
+    int     first_line;
+    longint first_ps;
+    longint sent;
+    longint early;
+    longint after;
+    real    period_ps;
+    real    ppm;
+    string  skew_text;
+    string  delay_text;
+    string  period_text;
+    string  ppm_text;
+    string  measured_text;
+    string  count_text;
+    first_line = lane_marker_line[0];
+    first_ps = lane_marker_ps[0];
+    for (int k = 1; k < 4; k++) begin
+      if (lane_marker_line[k] < first_line) first_line = lane_marker_line[k];
+      if (lane_marker_ps[k] < first_ps) first_ps = lane_marker_ps[k];
+    end
+    sent = 0;
+    early = 0;
+    for (int k = 0; k < 4; k++) begin
+      period_ps = (lane_rises[k] > 1) ? real'(lane_last_rise_ps[k] - lane_first_rise_ps[k]) / real'(lane_rises[k] - 1) : 0.0;
+      ppm = real'(lane_period_fs[k] - NominalLaneFs) / real'(NominalLaneFs) * 1.0e6;
+      skew_text = {skew_text, $sformatf(" %0d", lane_marker_line[k] - first_line)};
+      delay_text = {delay_text, $sformatf(" %0.3f", real'(lane_marker_ps[k] - first_ps) / 1000.0)};
+      period_text = {period_text, $sformatf(" %0d", lane_period_fs[k])};
+      measured_text = {measured_text, $sformatf(" %0.3f", period_ps)};
+      ppm_text = {ppm_text, (ppm < 0.0) ? $sformatf(" %0.1f", ppm) : $sformatf(" +%0.1f", ppm)};
+      count_text = {count_text, $sformatf(" %0d", lane_symbols_in[k])};
+      sent += lane_symbols_in[k];
+      early += lane_symbols_early[k];
+    end
+    after = sent - early;
+    $display("%s lanes: skew%s blocks (%s ns) at the first marker row; clock periods%s fs (%s ppm), measured%s ps",
+             test_name, skew_text, delay_text.substr(1, delay_text.len() - 1), period_text,
+             ppm_text.substr(1, ppm_text.len() - 1), measured_text);
+    $display("%s symbols: %0d in (%s per lane), %0d before the first marker row and %0d after it; %0d out (%0d valid groups x 4), %0d fewer than in after the marker row",
+             test_name, sent, count_text.substr(1, count_text.len() - 1), early, after, 4 * total_groups, total_groups,
+             after - 4 * total_groups);
+  endfunction
+
   // Watchdog
   longint watchdog_ps = 0;
 
@@ -1037,6 +1104,7 @@ module eggshell_cpr_tb;
       $display("FIGURE traffic_start_ns %0d", first_output_ps / 1000);
       $display("FIGURE traffic_end_ns %0d", last_output_ps / 1000);
     end
+    if (test_name == "skew_ppm") report_lanes();
     $display("%s: %0d of %0d groups compared, %0d differ, %0d errors", test_name, expected_next, expected_count,
              mismatches, errors);
     if (errors == 0) $display("BENCH PASS");
