@@ -21,7 +21,7 @@ export PLATFORM_DIR NETLIST SDC SHIFT_SDC
 include checks.mk
 
 .PHONY: all synth floorplan place ci equiv-place ci-place check-place check-floorplan ir picture clean-layout FORCE
-.PHONY: cts route final views route-picture signoff signoff-run signoff-checks clean-route
+.PHONY: cts route final views views-check route-picture signoff signoff-run signoff-checks clean-route
 
 all: place
 
@@ -131,11 +131,14 @@ $(RESULTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.odb flow/routed_picture.tcl
 # Hand-off views
 # The timing models come from the functional constraints without their driving cells, one corner a
 # session, because a model counts the clock port's driver into every arc and takes the last corner's
-# clock-to-output where several are loaded.
+# clock-to-output where several are loaded. Each mode's SDC is written once a corner, because its port
+# budgets count from the tree's mean arrival, which differs between the corners.
 VIEWS := $(RESULTS_DIR)/views
 VIEW_CORNERS := slow fast
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
 
 views: $(VIEW_FILES)
 
@@ -143,20 +146,24 @@ $(VIEWS)/$(DESIGN).gds: $(RESULTS_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The layout tool stamps some of its files with its own build, which a rebuild need not repeat.
 $(VIEWS)/$(DESIGN).v: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(RESULTS_DIR)/6_final.v $@
+	{ echo "// Final netlist of $(DESIGN) without fill and tap cells, written by flow/final.tcl"; \
+	  grep -v '^// generated-by:' $(RESULTS_DIR)/6_final.v; } > $@
 
-$(VIEWS)/$(DESIGN)_%.spef: $(RESULTS_DIR)/6_final.odb
+# Parasitics
+# The open extractor that sign-off runs finds about a tenth less wire capacitance than the layout
+# tool's, so the hand-off parasitics, and the models and SDCs resolved on them, come from it. The kit
+# has one set of extraction rules, which both corners take. The file's date is blanked, so that a
+# rebuild gives the same file.
+$(VIEWS)/parasitics.spef: $(RESULTS_DIR)/6_final.odb flow/handoff_spef.tcl
 	@mkdir -p $(@D)
-	cp $(RESULTS_DIR)/6_final_$*.spef $@
+	STAGE_IN=$(RESULTS_DIR)/6_final SPEF_OUT=$@ \
+	  openroad -exit -no_init -no_splash flow/handoff_spef.tcl 2>&1 | tee $(RESULTS_DIR)/logs/handoff_spef.log
+	sed -i 's/^\*DATE .*/*DATE ""/' $@
 
-$(VIEWS)/$(DESIGN)_func.sdc: $(SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
-	@mkdir -p $(@D)
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/parasitics.spef
 	cp $< $@
 
 $(VIEWS)/$(DESIGN).lef: $(RESULTS_DIR)/6_final.odb flow/abstract.tcl flow/abstract_lef.py
@@ -170,9 +177,43 @@ $(VIEWS)/model_func.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_final.odb $(VIEWS)/model_func.sdc flow/timing_model.tcl
-	STAGE_IN=$(RESULTS_DIR)/6_final CORNER=$* MODEL_SDC=$(VIEWS)/model_func.sdc MODEL_OUT=$@ \
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_final.odb $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/model_func.sdc flow/timing_model.tcl flow/liberty.tcl
+	STAGE_IN=$(RESULTS_DIR)/6_final SPEF=$(VIEWS)/$(DESIGN)_$*.spef CORNER=$* MODEL_SDC=$(VIEWS)/model_func.sdc MODEL_OUT=$@ \
 	  $(PNR) -exit -no_init flow/timing_model.tcl 2>&1 | tee $(RESULTS_DIR)/logs/timing_model_$*.log
+
+# Sequential cells for the timer
+# An ICG whose enable case analysis holds at 1 passes no rising edge in OpenSTA, because the condition
+# of its falling-edge arc then turns off its plain arc, and the registers behind it go untimed. The
+# hand-off SDCs and their read-back use copies whose falling-edge arc has no condition.
+MENDED := $(VIEWS)/liberty
+MENDED_LIBS := $(addprefix $(MENDED)/,$(notdir $(foreach vt,RVT LVT SLVT,$(foreach process,SS FF,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(process)_nldm_*.lib)))))
+
+$(MENDED)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*/$$1/g' $< > $@
+	@if cmp -s $< $@; then echo "no clock gate arc mended in $<"; rm -f $@; exit 1; fi
+
+# Hand-off SDC of one mode at one corner
+define handoff_sdc
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(RESULTS_DIR)/6_final.odb $(VIEWS)/$(DESIGN)_$(2).spef $(3) flow/handoff_sdc.tcl flow/liberty.tcl \
+  $(MENDED_LIBS)
+	STAGE_IN=$(RESULTS_DIR)/6_final SPEF=$(VIEWS)/$(DESIGN)_$(2).spef CORNER=$(2) MODE_SDC=$(3) MENDED_LIB_DIR=$(MENDED) \
+	  SDC_OUT=$$@ openroad -exit -no_init -no_splash flow/handoff_sdc.tcl 2>&1 | tee $(RESULTS_DIR)/logs/handoff_sdc_$(1)_$(2).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,func,$(corner),$(SDC))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,shift,$(corner),$(SHIFT_SDC))))
+
+# Read-back of the views
+# The abstract and the models go into a top of their own, and the netlist, parasitics and hand-off SDCs
+# into the timer, whose slack must equal that of the sign-off run on the same build: the whole run of
+# make signoff, or one of the slack check alone given as SLACK_REPORT.
+SLACK_REPORT ?= $(SIGNOFF_OUT)/report.json
+SIGNOFF_CHECKS += views-check
+
+views-check: $(VIEW_FILES) $(MENDED_LIBS)
+	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --mended $(MENDED) \
+	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --signoff $(SLACK_REPORT) --out $(CHECKS_DIR)/views
 
 # Sign-off
 # A clean rebuild of every stage to GDS and the views, then the sign-off command and the project's own

@@ -5,6 +5,104 @@ The receiver carries two copies of ``eggshell_cpr``, one per polarization.
 Each is a hard macro with its own clocks, resets and control stream, and
 the two share nothing inside the block.
 
+The figures on this page come from the routed layout built from commit
+324317a by ``make final`` (called *the layout* below), unless another run
+is named. A clean rebuild of a later commit gives the same layout as long
+as the RTL, constraints and flow scripts are unchanged, and the release
+record states whether it did.
+
+Outline and pins
+----------------
+
+The die is 109.512 x 172.800 um, with the core inset by 1.728 um on the
+west and east edges and 1.080 um on the south and north edges. Signal pins
+are 0.042 um from the die edge, on M4 on the west and east edges and on M5
+on the south and north edges. Positions are the pin centres of the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge and layer
+     - Position (um)
+   * - lane 0: ``lane0_rx_data[65:0]``, ``lane0_rx_valid``, ``lane0_rclk``,
+       ``lane0_rst_n``
+     - west, M4
+     - y 157.740 to 171.132, clock at 164.220
+   * - lane 1
+     - west, M4
+     - y 115.068 to 128.460, clock at 121.548
+   * - lane 2
+     - west, M4
+     - y 44.316 to 57.708, clock at 50.844
+   * - lane 3
+     - west, M4
+     - y 1.692 to 15.036, clock at 8.172
+   * - symbol output: ``sym_out_data[95:0]``, ``sym_out_valid``,
+       ``sym_out_start``
+     - east, M4
+     - y 44.172 to 128.604, valid and start at 86.844 and 85.980
+   * - control request: ``ctrl_in_data[31:0]``, ``ctrl_in_valid``,
+       ``ctrl_in_last``, ``ctrl_in_ready``
+     - north, M5
+     - x 28.620 to 54.396
+   * - control response: ``ctrl_out_data[31:0]``, ``ctrl_out_valid``,
+       ``ctrl_out_last``, ``ctrl_out_ready``
+     - north, M5
+     - x 55.116 to 80.892
+   * - ``core_clk``, ``core_rst_n``
+     - south, M5
+     - x 54.732 and 53.628
+   * - test: ``scan_mode``, ``scan_en``, ``scan_clk``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - south, M5
+     - x 34.236 to 75.372, ``scan_clk`` at 55.884
+
+Each lane's pins sit together in its quarter of the west edge, so a lane's
+data and forwarded clock can be routed as one bundle from the PHY.
+
+Routing layers and reserved tracks
+----------------------------------
+
+The block routes signals on M2 to M7. M7 runs vertically with a pitch of
+0.064 um, and its tracks lie at x = 0.016 + 0.064 n from the block's
+origin. The block uses only two tracks in three, at x = 0.016 + 0.192 k
+and x = 0.080 + 0.192 k. The third, at x = 0.144 + 0.192 k, is left free
+over the whole block for chip-level buses, and the LEF abstract leaves
+those tracks open. The project's own check ``make check-reserved-tracks``
+found no M7 shape of the layout on a reserved track (0 of 7,470).
+
+M8 and M9 carry only power. The supply pins are the M9 straps, 1.6 um
+wide, running the height of the core (y 1.071 to 171.729):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres, x (um)
+   * - ``VDD``
+     - 2.728 + 10.8 k, k = 0 to 9 (2.728 to 99.928)
+   * - ``VSS``
+     - 8.128 + 10.8 k, k = 0 to 9 (8.128 to 105.328)
+
+The chip grid connects to them from above. The static IR drop of the
+block alone is in the release record.
+
+Two instances
+-------------
+
+The two instances are placed side by side in the same orientation (R0),
+so that both have their lane inputs on the west edge. For the reserved
+tracks of both to fall on the same chip M7 tracks, each instance's origin
+must lie a whole multiple of 0.192 um (three M7 pitches) from the chip's
+M7 track origin, with that origin at 0.016 um like the block's. The die
+width, 109.512 um, is not such a multiple, so abutted copies would be
+out of step. The second instance goes 109.632 um to the right of the
+first (571 x 0.192 um), which leaves a gap of 0.120 um.
+
+A mirrored copy (MY) keeps its tracks on the chip grid when its origin is
+0.024 um past a multiple of 0.192 um; its lane inputs then face east.
+
 Clocks
 ------
 
@@ -18,7 +116,7 @@ Clocks
    * - ``core_clk``
      - chip PLL
      - 909 ps
-     - about 300 ps of insertion delay inside the block
+     -
    * - ``lane<k>_rclk``
      - the PHY's recovered clock of lane k
      - 2726 ps
@@ -32,10 +130,37 @@ The five functional clocks are asynchronous to one another. Inside the
 block they meet only at the elastic buffers, whose Gray pointers are
 bounded to 800 ps with a bit-to-bit skew of at most 300 ps.
 
+Insertion delay inside the block, from the clock pin to the register and
+memory clock pins, for balancing at the chip level. Figures are late
+arrivals with the 5% derate, from ``make check-clocks`` on the layout with
+extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, first and last (ps)
+     - FF, first and last (ps)
+   * - ``core_clk``
+     - 269.0 to 302.6
+     - 160.2 to 179.3
+   * - ``lane0_rclk``
+     - 140.2 to 162.0
+     - 79.8 to 94.0
+   * - ``lane1_rclk``
+     - 139.2 to 161.8
+     - 78.6 to 92.6
+   * - ``lane2_rclk``
+     - 144.2 to 161.2
+     - 82.2 to 92.2
+   * - ``lane3_rclk``
+     - 143.3 to 162.2
+     - 81.4 to 93.3
+
 Lane inputs are source-synchronous: the PHY launches data with its
 recovered clock, and the block's budget counts from that clock at the pin
 (1.2 ns maximum and 0.15 ns minimum input delay). Route each lane's clock
-with its data pins, which sit together on the west edge.
+with its data pins.
 
 The symbol output (400 ps) and the control streams (450 ps) count from the
 mean clock arrival at the block's port registers, so the chip budgets these
@@ -45,23 +170,44 @@ Resets
 ------
 
 Each reset pin may be asserted asynchronously and must be held low for at
-least eight cycles of its own clock and of ``core_clk``. The block releases
-every domain through its own synchronizer. The effect of each reset alone
-is given in *Eggshell-CPR interface*, section Resets.
+least eight cycles of its own clock and of ``core_clk``. Each acts about
+three cycles of its clock after it falls and ends about three cycles after
+it rises. The pins may be released in any order: a lane's write side
+starts only once the core side has left reset, and the core reads a lane
+only once that lane has left reset. The usual order at power-up is all
+resets low while the clocks start, ``core_rst_n`` high, then the four lane
+resets high as each PHY locks. Output starts at the first marker row after
+every lane is running. The effect of each reset alone is given in
+*Eggshell-CPR interface*, section Resets.
+
+Control stream
+--------------
+
+Configuration and status go through 32-bit valid/ready streams on the
+north edge. A request packet is a header word (opcode, tag and register
+address), followed by one data word for a write. Each request gets one
+response packet, in request order, with the tag and a status, and a read
+returns the register in a second word. ``ctrl_in_ready`` is low while the
+core domain is in reset. The registers and the full protocol are in *Eggshell-CPR
+interface*, section Control streams.
 
 Test
 ----
 
 Tie ``scan_mode`` low in functional use. In test, hold ``scan_mode`` high
 for the whole test. A pattern is loaded with ``scan_en`` high and
-``scan_clk`` running, then ``scan_clk`` is stopped low and ``scan_en`` is
-lowered while the functional clocks run. Each functional clock then gives
-exactly two pulses to its registers. Wait at least eight cycles of the
-slowest functional clock, raise ``scan_en`` and unload with ``scan_clk``.
+``scan_clk`` running (16 chains of 393 to 624 flops in the layout), then
+``scan_clk`` is stopped low and ``scan_en`` is lowered while the
+functional clocks run. Each functional clock then gives exactly two pulses
+to its registers. Wait at least eight cycles of the slowest functional
+clock, raise ``scan_en`` and unload with ``scan_clk``. The reset pins act
+directly on the registers while ``scan_mode`` is high.
 
-Physical
---------
+Views
+-----
 
-Signals use M1 to M7. Every third M7 track over the block is left free for
-chip-level buses. M8 and M9 carry only the block's power grid, and the
-supply pins are on M9.
+The abstract and the timing models at SS and FF are committed in
+``views/``, and ``make views`` builds them with the GDS, the final netlist,
+the parasitics and an SDC for each mode at each corner. ``views/README.rst``
+describes each file and what a chip's timer needs to read them, and
+``make views-check`` reads them back as a chip would.

@@ -48,6 +48,7 @@ make place                    # floorplan, scan, macros, power grid, pins and pl
 make ci-place                 # placement with its floorplan, scan and IR checks
 make picture                  # picture of the placed layout
 make views                    # routed GDS and the hand-off views in build/eggshell_cpr/views
+make views-check              # the views read back against sign-off's slack and flat timing (views/README.rst)
 make signoff                  # clean rebuild to GDS, the whole sign-off and the project's own checks
 make own-checks               # the project's own checks alone, on the latest layout
 python3 model/gen_cases.py    # regenerates tests/cases from the reference model
