@@ -85,3 +85,13 @@ scheme = "reset"
 from = ["u_reset_ctrl.g_lane[*].read_running", "u_reset_ctrl.g_lane[*].u_reset_sync_lane.stage3"]
 modes = ["func"]
 reason = "reset state of the other domain of an elastic buffer, through a reset synchronizer and two more flops"
+
+# Hand-off views of the release: the abstract and the timing models that make views writes
+# from this layout (views/README.rst)
+[[rebuilt]]
+committed = "views/eggshell_cpr.lef"
+built = "build/eggshell_cpr/views/eggshell_cpr.lef"
+
+[[rebuilt]]
+committed = "views/eggshell_cpr_*.lib"
+built = "build/eggshell_cpr/views/eggshell_cpr_*.lib"
