@@ -783,3 +783,14 @@ The floorplan log of a rebuild of the frozen RTL at 69138fe gives:
 These figures are now fixed in the floorplan settings, and the die area
 of 18,924 um2 at most is a goal of the sign-off configuration.
 
+Two RTL changes came after the freeze, each with its reason in its commit.
+The reset synchronizers' scan bypass became a test multiplexer of two kept
+kit cells, because synthesis had merged the bypass into the logic behind
+it and the crossing check saw the reset pins reach registers beyond their
+synchronizers (9b63f64). The lane receiver now forgets the descrambler
+history together with the row count when a row is lost for want of room,
+because a model test and a trial case showed a data block after a full
+buffer sent with the wrong history (a8e04a0). With the fixed outline the
+netlist after these changes starts at 51.1% utilization (floorplan log of
+the clean rebuild of 419839d).
+

@@ -650,14 +650,16 @@ These stand open. Figures name the run that gave them.
   choice gives the same output.
 - The bench runs on the RTL and, in sign-off's gate-level check, on the
   synthesized and the final netlist from three random starts and from all
-  ones; all runs passed in the second whole sign-off. ``buffer_full`` came
-  later and has not yet run on a netlist.
+  ones. All twelve runs, ``buffer_full`` with its four clock stops among
+  them, passed on both netlists in the whole sign-off of a clean checkout
+  of 419839d (24 of 24 items).
 - The four-state check (``make check-xprop``) resets and clocks the RTL in
   the four-state simulator for about 2,200 core cycles with three resets,
   and checks only the control and symbol valid outputs, not the data.
 - The equivalence check does not cover glitches on clocks and resets or the
   crossings. Those are left to the sign-off crossing check.
-- The Gray pointer report (``make check-gray``) measures each pointer bit
-  from its launching flop's clock pin to the first synchronizer stage, so
-  the skew it gives leaves out the clock trees on both sides, as the
-  crossing bound does.
+- The Gray pointer report (``make check-gray``) measures each pointer bit's
+  delay from its launching flop's clock pin to the first synchronizer
+  stage, without the clock trees, as the crossing bound does. Its skew
+  adds the launch clock's arrival and subtracts the capture clock's, so it
+  counts the spread of both trees over a bus.

@@ -178,6 +178,29 @@ With the core clock's period raised from 909 to 950 ps in the SS functional SDC 
    FAIL slow sym_out_valid output rise: model 509.3 ps, flat 488.9 ps
    FAIL slow sym_out_valid output_min rise: model 442.9 ps, flat 424.0 ps
 
+On the release layout
+---------------------
+
+The same read-back on the clean checkout of 419839d, whose layout carries
+the new core clock tree and the full-buffer fix, matched sign-off's slack
+within 0.1 ps for every kind of check in both modes at both corners. Four
+control-input arcs of the models then differed from flat timing by more than
+the check's 3 ps, each on the side where the model asks more than the block
+needs, and the check failed:
+
+.. code-block:: text
+
+   FAIL slow ctrl_in_valid hold rise: model 154.7 ps, flat 150.6 ps
+   FAIL slow ctrl_in_data[0] hold fall: model 161.6 ps, flat 155.6 ps
+   FAIL slow ctrl_in_data[0] setup rise: model -69.2 ps, flat -73.0 ps
+   FAIL fast ctrl_in_data[0] hold fall: model 115.7 ps, flat 112.5 ps
+
+The largest difference of any arc the other way was 1.1 ps (a lane input's
+hold at SS). The flat path of the worst arc runs from the pin through its
+port buffer, two hold buffers and an AO32 to ``u_ctrl.write_data[0]``, with
+the clock at the register 287.8 ps after the pin. The cause in the model
+writer was not found, and the miss stands in the pending list.
+
 Not checked
 -----------
 

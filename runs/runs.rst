@@ -6,9 +6,9 @@ and the SDC's uncertainties; before the clock tree the clocks are ideal.
 WNS and TNS are for ``core_clk`` (the lane clocks have over 1 ns of slack in
 every run so far), hold is the worst hold slack of any clock. The figures
 that sign-off compares in later runs are in ``signoff.csv``, which
-``signoff run signoff/eggshell_cpr.toml --record`` wrote in the second
-whole run. Overflow is
-the global router's; DRC is the router's marker count.
+``signoff run signoff/eggshell_cpr.toml --record`` wrote last in the
+fourth whole run. Overflow is the global router's, and DRC is the router's
+marker count.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,53 @@ the global router's; DRC is the router's marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 58,191
      - 8,359.3
+   * - kept reset bypass, working build (:doc:`crossings`)
+     - 45fcdc4
+     - GDS, crossing check alone
+     - +27.1 (final stage report)
+     - 0
+     - +8.0
+     - 4 edges over the adjusted capacity, none over the tracks
+     - 0 router markers
+     - 57,936
+     - 8,420.8
+   * - core clock tree, before and after the change (:doc:`clock_tree`)
+     - 45fcdc4, then with 324317a's tree script
+     - GDS, slack check alone
+     - +32.1, then +22.9 (sign-off)
+     - 0
+     - +7.8, then +8.7
+     - none
+     - 0 router markers
+     - 57,936, then 57,431
+     -
+   * - hand-off views read back (:doc:`handoff_views`)
+     - 45fcdc4
+     - GDS, views, slack check alone
+     - +32.1 (sign-off and read-back)
+     - 0
+     - +7.8
+     - none
+     -
+     -
+     -
+   * - third whole sign-off (:doc:`signoff_third`)
+     - 324317a
+     - GDS, whole sign-off
+     - +24.6 (sign-off, worst mode and corner)
+     - 0
+     - +8.5
+     - 3 edges over the adjusted capacity, none over the tracks
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,555
+     - 8,276.9
+   * - fourth whole sign-off, clean checkout, then recorded (:doc:`signoff_fourth`)
+     - 419839d
+     - GDS, views, whole sign-off
+     - +24.6 (sign-off, worst mode and corner)
+     - 0
+     - +8.5
+     - 3 edges over the adjusted capacity, none over the tracks
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,555
+     - 8,276.9

@@ -5,16 +5,16 @@ eggshell_cpr,bench_symbols_per_cycle,3.926
 eggshell_cpr,bench_symbols_per_valid_cycle,4
 eggshell_cpr,bench_traffic_end_ns,9352
 eggshell_cpr,bench_traffic_start_ns,219
-eggshell_cpr,cell_area_um2,8359.3
+eggshell_cpr,cell_area_um2,8193.73
 eggshell_cpr,core_area_um2,18097.4
 eggshell_cpr,die_area_um2,18923.7
-eggshell_cpr,excepted_endpoints,4676
+eggshell_cpr,excepted_endpoints,4178
 eggshell_cpr,exceptions,20
-eggshell_cpr,hold_slack_ns,0.00454
+eggshell_cpr,hold_slack_ns,0.008535
 eggshell_cpr,max_delays_ns,0.8
 eggshell_cpr,period_ns,0.909
-eggshell_cpr,power_mw,110.345
-eggshell_cpr,setup_slack_ns,0.02253
-eggshell_cpr,synth_cells,48606
-eggshell_cpr,timed_endpoints,38161
-eggshell_cpr,wire_length_um,253411
+eggshell_cpr,power_mw,110.033
+eggshell_cpr,setup_slack_ns,0.024603
+eggshell_cpr,synth_cells,47478
+eggshell_cpr,timed_endpoints,38156
+eggshell_cpr,wire_length_um,257309

@@ -9,14 +9,17 @@ cells and 14 SRAM macros.
 
 <img src="runs/eggshell_cpr_route.png" width="240" alt="Routed layout of eggshell_cpr">
 
-Eggshell-CPR is not signed off: the last whole sign-off run failed one
-check (crossings), and the project's own clock check misses the core
-clock's insertion delay at SS. Both stand in `signoff/pending`.
+The sign-off command gives SIGNOFF PASS on a clean checkout of 419839d.
+The block is still not signed off in full:
+one of the project's own checks in `make signoff`, the comparison of the
+timing models' port arcs with flat timing in `make views-check`, fails and
+stands in `signoff/pending` (see Status). Every other own check passes.
 
 ## Targets
 
-Measured on the second whole sign-off, a clean rebuild of 0d708d4
-(`runs/signoff_second.rst`), unless another run is named. Timing is at SS
+Measured on the whole sign-off of a clean checkout of 419839d
+(run record *Fourth whole sign-off* in `runs/`) and the project's own
+checks on the same build, unless another run is named. Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and
 extracted parasitics, in both modes.
 
@@ -24,18 +27,18 @@ extracted parasitics, in both modes.
 |---|---|---|
 | Throughput | 4 symbols per valid core cycle | 4 (3.93 symbols per cycle overall, bench `workload`) |
 | Corrector loop, 27 groups | at most 32 cycles | 31 cycles in every bench run |
-| Lane skew and clock offset | 8 blocks, +/-200 ppm, no lost or repeated symbol | none lost or repeated (bench `skew_ppm`) |
-| Size | about 50,000 cells | 48,606 synthesized, 55,340 placed |
-| Setup, both modes | slack of 0 or more | +22.5 ps (core_clk, func, SS) |
-| Hold, both modes, SS and FF | slack of 0 or more | +4.5 ps (shift, FF) |
-| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 494.5 ps and 15.5 ps at SS, 229.8 ps and 7.3 ps at FF |
-| Clock skew | 80 ps in each domain | 57.5 ps (core_clk, SS) |
-| Insertion delay | 350 ps on each clock | **359.0 ps** on core_clk at SS, lanes at most 157 ps |
+| Lane skew and clock offset | 8 blocks, +/-200 ppm, no lost or repeated symbol | none lost or repeated, on the RTL and the final netlist (bench `skew_ppm`, run record *Acceptance results*) |
+| Size | about 50,000 cells | 47,478 synthesized, 53,704 placed |
+| Setup, both modes | slack of 0 or more | +24.6 ps (func, SS) |
+| Hold, both modes, SS and FF | slack of 0 or more | +8.5 ps (func and shift, FF) |
+| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 458.5 ps and 7.6 ps at SS, 213.5 ps and 4.9 ps at FF |
+| Clock skew | 80 ps in each domain | 33.6 ps (core_clk, SS), lanes at most 22.5 ps |
+| Insertion delay | 350 ps on core_clk and each lane clock | 302.6 ps on core_clk at SS, lanes at most 162.2 ps |
 | Port budgets | lane inputs 1.2/0.15 ns, outputs 400 ps, control 450 ps | met (sign-off sdc, slack and clocks) |
-| SLVT share | at most 32% of cells | 7.9% of the final netlist |
-| Outline | about 1.6:1 | die 109.512 x 172.800 um (1.58:1) |
-| Starting utilization | 52% | 51.8% (55.6% routed) |
-| Static IR drop | 3% per rail | 2.77% |
+| SLVT share | at most 32% of cells | 9.8% of the final netlist |
+| Outline | about 1.6:1, die at most 18,924 um2 | die 109.512 x 172.800 um (1.58:1), 18,923.7 um2 |
+| Starting utilization | 52% | 51.1% (54.7% routed) |
+| Static IR drop | 3% per rail | 2.76% |
 | Routing | M1 to M7, one M7 track in three free, power on M8 and M9 | no signal wire on a reserved track, M8 or M9 |
 | DRC and LVS | no error beyond a stock block's | 0 and clean |
 
@@ -63,7 +66,8 @@ Results go to `build/`, which is not committed.
   functional constraints also source its SDC procedures.
 - The synthesis, layout, simulation and equivalence tools, with their
   versions and the step each one runs, are listed in `tools/README.rst`.
-- OpenROAD for the layout picture, KLayout for the GDS merge, and Verilator
+- OpenROAD for the layout picture, the hand-off parasitics and SDCs, OpenSTA
+  for the read-back of the views, KLayout for the GDS merge, and Verilator
   and Yosys, which CI expects on the machine.
 - The ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 - GNU make, bash and Python 3. The model uses only the standard library, and
@@ -71,32 +75,37 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-RTL freeze starts from commit 79052e7; an RTL change after it needs a
-reason from a report, a review finding or a failing test. At 52% starting
-utilization the synthesized netlist gives a core of 106.056 x 170.640 um
-and a die of 109.512 x 172.800 um.
+This is release 1.0 (*Eggshell-CPR release 1.0* in `doc/`).
 
-The block is routed to GDS with the hand-off views (GDS, LEF abstract with
-the reserved M7 tracks free, Liberty for SS and FF, netlist, SPEF per
-corner and the SDC of both modes), built by `make views`. The second whole
-sign-off passed 27 checks and failed one.
+RTL freeze starts from commit 79052e7. Two RTL changes came after it, each
+for a report or a failing test: the reset synchronizers' scan bypass is a
+kept test multiplexer, and a lane forgets its descrambler history with its
+row count when its buffer is full. The outline is fixed in the floorplan
+settings at a core of 106.056 x 170.640 um and a die of 109.512 x
+172.800 um.
+
+`make views` builds the GDS, the LEF abstract with the reserved M7 tracks
+free, Liberty models at SS and FF, the final netlist, SPEF per corner and
+a stand-alone SDC for each mode at each corner. The abstract and the models
+are also committed in `views/`, and sign-off proves them equal to a
+rebuild. `make views-check` reads the views back: its slack matches
+sign-off's within 0.1 ps in both modes at both corners.
 
 Open:
 
-- crossings: synthesis merges each reset synchronizer's scan bypass with
-  the synchronous resets behind it, so the reset pins still reach
-  registers beyond their synchronizers structurally. The bypass must be
-  kept as a cell of its own.
-- The core clock's insertion delay at SS is 359.0 ps against 350 ps, set
-  by the symbol-delay memories' clock pins.
+- The timing models ask for up to 6.0 ps more setup or hold than flat
+  timing on four control-input arcs, over the 3 ps that `make views-check`
+  allows, so that check fails. It stands in `signoff/pending`.
 - The block is one level, so no flat timing across a hierarchy is needed.
 - Known weaknesses of the design and the bench are listed in
-  *Eggshell-CPR verification*, section Known weaknesses and misses.
+  *Eggshell-CPR verification*, section Known weaknesses and misses, and
+  those of the views in the release notes.
 
 ## Documents
 
 The documents are reStructuredText in `doc/`: *Eggshell-CPR plan* (the
 specification, with the floorplan, clocking and budgets), *Eggshell-CPR
 interface* (ports, blocks, registers and resets), *Integration notes*,
-*Design review* and *Eggshell-CPR verification*. The tools are described in
+*Design review*, *Eggshell-CPR verification* and *Eggshell-CPR release
+1.0* (the release notes). The tools are described in
 `tools/README.rst`, and the run records are kept in `runs/`.
