@@ -208,6 +208,6 @@ Views
 
 The abstract and the timing models at SS and FF are committed in
 ``views/``, and ``make views`` builds them with the GDS, the final netlist,
-the parasitics and an SDC for each mode at each corner. ``views/README.rst``
+the parasitics and an SDC for each mode at each corner. *Hand-off views* (in ``views/``)
 describes each file and what a chip's timer needs to read them, and
 ``make views-check`` reads them back as a chip would.

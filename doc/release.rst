@@ -14,7 +14,7 @@ Views
 ``make views`` builds every view from a clean checkout, into
 ``build/eggshell_cpr/views``. The abstract and the two timing models are
 also committed in ``views/``, and sign-off's rebuilt check proves the
-committed copies equal to the ones built. ``views/README.rst`` says how
+committed copies equal to the ones built. *Hand-off views* (in ``views/``) says how
 each file is made and what a chip's timer needs to read them.
 
 .. list-table::

@@ -100,7 +100,7 @@ removal).
      - 8.8
 
 The timer reads the kit's sequential cells from the mended copies that ``make views`` writes
-(``views/README.rst``). With the files as shipped, the same session reads 736.4 ps of setup slack
+(*Hand-off views*, in ``views/``). With the files as shipped, the same session reads 736.4 ps of setup slack
 and 47.6 ps of hold slack for func at SS, because the registers behind the clock switches go
 untimed.
 
@@ -208,4 +208,4 @@ The typical corner has no hand-off view. Only 12 ports' model arcs were set agai
 and the models were written with ``scan_mode`` free, so its own arcs were not compared. The GDS
 was not read back, and the abstract was read, linked and timed but never routed over at a chip
 level. The SDCs were loaded in OpenSTA alone. The read-back needs the mended copies of the kit's
-sequential cells, as sign-off does, and says so in ``views/README.rst``.
+sequential cells, as sign-off does, and says so in *Hand-off views*, in ``views/``.

@@ -23,7 +23,7 @@ marker count.
      - DRC
      - Cells
      - Cell area (um2)
-   * - trial synthesis sweep, 6 to 12 test phases (:doc:`trial_synthesis`)
+   * - trial synthesis sweep, 6 to 12 test phases (*Trial synthesis and the number of test phases*)
      - before 2abf9ed
      - synthesis
      - estimate met
@@ -33,7 +33,7 @@ marker count.
      -
      - 41,926 to 56,490
      - 7,847 to 9,670
-   * - first placement, 8 test phases (:doc:`placement`)
+   * - first placement, 8 test phases (*Placement on the designed floorplan*)
      - before 2abf9ed
      - detailed placement
      - -9.0
@@ -43,7 +43,7 @@ marker count.
      -
      -
      -
-   * - placement without pin-channel blockages, 9 test phases (:doc:`placement`)
+   * - placement without pin-channel blockages, 9 test phases (*Placement on the designed floorplan*)
      - before 8313fac
      - detailed placement
      - -1.8
@@ -53,7 +53,7 @@ marker count.
      -
      - 53,924
      -
-   * - CI placement (:doc:`placement`)
+   * - CI placement (*Placement on the designed floorplan*)
      - faba1d0
      - detailed placement
      - +11.3
@@ -63,7 +63,7 @@ marker count.
      -
      - 53,920
      - 7,997.4
-   * - first whole sign-off (:doc:`route`, :doc:`signoff_first`)
+   * - first whole sign-off (*Clock trees, routing and the first GDS*, *First whole sign-off*)
      - 0404510
      - GDS, whole sign-off
      - +18.8 (sign-off, worst mode and corner)
@@ -73,7 +73,7 @@ marker count.
      - 0 router markers; 30 deck rules failed (GDS misplaced)
      - 57,482
      - 8,286.5
-   * - second whole sign-off (:doc:`signoff_second`)
+   * - second whole sign-off (*Second whole sign-off*)
      - 0d708d4
      - GDS, whole sign-off
      - +22.5 (sign-off, worst mode and corner)
@@ -83,7 +83,7 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 58,191
      - 8,359.3
-   * - kept reset bypass, working build (:doc:`crossings`)
+   * - kept reset bypass, working build (*Reset synchronizer bypass and the crossing check*)
      - 45fcdc4
      - GDS, crossing check alone
      - +27.1 (final stage report)
@@ -93,7 +93,7 @@ marker count.
      - 0 router markers
      - 57,936
      - 8,420.8
-   * - core clock tree, before and after the change (:doc:`clock_tree`)
+   * - core clock tree, before and after the change (*Core clock insertion delay*)
      - 45fcdc4, then with 324317a's tree script
      - GDS, slack check alone
      - +32.1, then +22.9 (sign-off)
@@ -103,7 +103,7 @@ marker count.
      - 0 router markers
      - 57,936, then 57,431
      -
-   * - hand-off views read back (:doc:`handoff_views`)
+   * - hand-off views read back (*Hand-off views read back*)
      - 45fcdc4
      - GDS, views, slack check alone
      - +32.1 (sign-off and read-back)
@@ -113,7 +113,7 @@ marker count.
      -
      -
      -
-   * - third whole sign-off (:doc:`signoff_third`)
+   * - third whole sign-off (*Third whole sign-off*)
      - 324317a
      - GDS, whole sign-off
      - +24.6 (sign-off, worst mode and corner)
@@ -123,7 +123,7 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 56,555
      - 8,276.9
-   * - fourth whole sign-off, clean checkout, then recorded (:doc:`signoff_fourth`)
+   * - fourth whole sign-off, clean checkout, then recorded (*Fourth whole sign-off*)
      - 419839d
      - GDS, views, whole sign-off
      - +24.6 (sign-off, worst mode and corner)

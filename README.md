@@ -51,7 +51,7 @@ make place                    # floorplan, scan, macros, power grid, pins and pl
 make ci-place                 # placement with its floorplan, scan and IR checks
 make picture                  # picture of the placed layout
 make views                    # routed GDS and the hand-off views in build/eggshell_cpr/views
-make views-check              # the views read back against sign-off's slack and flat timing (views/README.rst)
+make views-check              # the views read back against sign-off's slack and flat timing (*Hand-off views* in views/)
 make signoff                  # clean rebuild to GDS, the whole sign-off and the project's own checks
 make own-checks               # the project's own checks alone, on the latest layout
 python3 model/gen_cases.py    # regenerates tests/cases from the reference model
@@ -65,7 +65,7 @@ Results go to `build/`, which is not committed.
 - The machine's `signoff` command, which is the project's sign-off. The
   functional constraints also source its SDC procedures.
 - The synthesis, layout, simulation and equivalence tools, with their
-  versions and the step each one runs, are listed in `tools/README.rst`.
+  versions and the step each one runs, are listed in *Tools* in `tools/`.
 - OpenROAD for the layout picture, the hand-off parasitics and SDCs, OpenSTA
   for the read-back of the views, KLayout for the GDS merge, and Verilator
   and Yosys, which CI expects on the machine.
@@ -108,4 +108,4 @@ specification, with the floorplan, clocking and budgets), *Eggshell-CPR
 interface* (ports, blocks, registers and resets), *Integration notes*,
 *Design review*, *Eggshell-CPR verification* and *Eggshell-CPR release
 1.0* (the release notes). The tools are described in
-`tools/README.rst`, and the run records are kept in `runs/`.
+*Tools* in `tools/`, and the run records are kept in `runs/`.
