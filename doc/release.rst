@@ -1,12 +1,14 @@
 Eggshell-CPR release 1.0
 ========================
 
-Release 1.0 hands over one routed ``eggshell_cpr``, the IQ-correcting
-carrier phase recovery block of the 60 GHz backhaul receiver, hardened in
-ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks and 14 SRAM macros.
-The layout is the one that a clean checkout of 419839d builds; the later
-commits up to the release change documents, records and the tools page
-only, and leave every layout input as it was.
+Release 1.0, commit 8adfcd8, hands over one routed ``eggshell_cpr``, the
+IQ-correcting carrier phase recovery block of the 60 GHz backhaul
+receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
+and 14 SRAM macros.
+The layout is the one that a clean checkout of 419839d builds. The
+commits from there to the release change documents, records and the tools
+page only, and leave every layout input as it was; a clean checkout of the
+release builds the same routed DEF byte for byte.
 
 Views
 -----
@@ -68,7 +70,9 @@ These stand at this release.
   timing of the block on four control-input arcs, which is more than the
   3 ps that ``make views-check`` allows, so that check fails and stands in
   the pending list. Every such difference is on the safe side, and the
-  largest one the other way is 1.1 ps. The read-back of the netlist,
+  largest one the other way is 1.1 ps. The models are written by the
+  layout tool, whose timer takes some arcs of multi-input cells apart from
+  OpenSTA's (21.4 ps against 35.0 ps for an AO32x1 arc on the worst path). The read-back of the netlist,
   parasitics and hand-off constraints matches sign-off's slack within
   0.1 ps in both modes at both corners.
 - A chip's timer must read the kit's sequential cells from the mended copies

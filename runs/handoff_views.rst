@@ -196,10 +196,14 @@ needs, and the check failed:
    FAIL fast ctrl_in_data[0] hold fall: model 115.7 ps, flat 112.5 ps
 
 The largest difference of any arc the other way was 1.1 ps (a lane input's
-hold at SS). The flat path of the worst arc runs from the pin through its
-port buffer, two hold buffers and an AO32 to ``u_ctrl.write_data[0]``, with
-the clock at the register 287.8 ps after the pin. The cause in the model
-writer was not found, and the miss stands in the pending list.
+hold at SS). The models are written by the layout tool, and its own flat
+timing of the same layout, parasitics and constraints gives exactly the
+model's 161.6 ps for the worst arc. Its worst path ends at
+``u_ctrl.address[0]`` through an AO32x1 whose A2 to Y fall it takes as
+21.4 ps, where OpenSTA takes 35.0 ps for the same arc on the same path, so
+OpenSTA's worst path ends at ``u_ctrl.write_data[0]`` instead (155.6 ps).
+The two timers thus differ on some arcs of multi-input cells, and the
+models follow the layout tool. The miss stands in the pending list.
 
 Not checked
 -----------

@@ -133,3 +133,13 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 56,555
      - 8,276.9
+   * - release run, clean checkout (*Release run*)
+     - 8adfcd8
+     - GDS, views, release bars, own checks
+     - +24.6 (sign-off, worst mode and corner)
+     - 0
+     - +8.5
+     - 3 edges over the adjusted capacity, none over the tracks
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,555
+     - 8,276.9

@@ -66,12 +66,10 @@ kind of check in both modes at both corners (setup 24.6 ps and hold 25.3 ps
 in func at SS, hold 8.5 ps at FF). Its comparison of the timing models'
 port arcs with flat timing missed its 3 ps on four control-input arcs, each
 on the side where the model asks more than the block needs. That miss
-stands in the pending list with its figures. We did not find its cause in
-the model writer. A model written by OpenROAD's own writer from the same
-layout, tried once with the kit's Liberty as shipped, gave a scalar hold of
-134.6 ps for ``ctrl_in_data[0]`` against 155.6 ps flat. That trial did not
-use the mended clock gate arcs, so it settles nothing, and it was not taken
-further.
+stands in the pending list with its figures. Its cause was found after the
+run: the layout tool, which writes the models, takes 21.4 ps for an AO32x1
+arc on the worst path where OpenSTA takes 35.0 ps, and its own flat timing
+gives the model's figure (see *Hand-off views read back*).
 
 .. list-table::
    :header-rows: 1

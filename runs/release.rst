@@ -1,0 +1,74 @@
+Release run
+===========
+
+Release 1.0 is commit 8adfcd8. A clean checkout of it was built from an
+empty build folder with ``make views route-picture`` (19 minutes, with an
+empty ``HOME``), and the release bars were run on that build with
+``signoff run signoff/eggshell_cpr.toml --release``. The routed DEF is byte
+for byte that of the fourth whole sign-off (419839d) and of 324317a, the
+committed views equal the ones built, and the recorded figures of
+``runs/signoff.csv`` hold.
+
+.. code-block:: text
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 81 s
+    PASS  size         2 of 2 items passed, 81 s
+    PASS  structure    7 of 7 items passed, 92 s
+    PASS  design       14 of 14 items passed, 101 s
+    PASS  bench        20 of 20 items passed, 126 s
+    PASS  grid         7 of 7 items passed, 147 s
+    PASS  coverage     3 of 3 items passed, 186 s
+    PASS  macros       11 of 11 items passed, 245 s
+    PASS  crossings    5 of 5 items passed, 251 s
+    PASS  equiv        6 of 6 items passed, 321 s
+    PASS  parasitics   3 of 3 items passed, 369 s
+    PASS  electrical   13 of 13 items passed, 369 s
+    PASS  slack        45 of 45 items passed, 394 s
+    PASS  corners      11 of 11 items passed, 408 s
+    PASS  lvs          7 of 7 items passed, 501 s
+    PASS  routing      6 of 6 items passed, 623 s
+    PASS  mutants      2 of 2 items passed, 909 s
+    PASS  gatesim      24 of 24 items passed, 925 s
+    PASS  drc          3 of 3 items passed, 950 s
+    PASS  power        7 of 7 items passed, 1045 s
+    PASS  ir           2 of 2 items passed, 1314 s
+    PASS  exceptions   3 of 3 items passed, 1325 s
+    PASS  clocks       22 of 22 items passed, 1326 s
+    PASS  sdc          27 of 27 items passed, 1327 s
+    PASS  constrained  19 of 19 items passed, 1327 s
+    PASS  rtl          7 of 7 items passed, 1527 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS eggshell_cpr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks were then run on the same build (``make -k
+own-checks views-check``). Every one passed but the view read-back's
+comparison of the timing models' arcs, with the same four lines as in the
+fourth whole sign-off, which stand in the pending list (see *Hand-off
+views read back*):
+
+.. code-block:: text
+
+    check-scan PASS build/eggshell_cpr/6_final.v: 16 chains of 393 to 624 flops, 9059 flops in place, two capture pulses per running clock
+    check-xprop PASS rtl/files.f: 2190 core cycles checked, 1026 groups and 125 responses out, three resets
+    check-slvt PASS: SLVT share within 32 % in 2 netlists
+    check-gray PASS SS: 8 buses, worst delay 458.5 ps, worst skew 7.6 ps, 0 failures
+    check-gray PASS FF: 8 buses, worst delay 213.5 ps, worst skew 4.9 ps, 0 failures
+    check-clocks PASS SS: 5 of 5 clocks measured, worst insertion 302.6 ps, worst skew 33.6 ps, 0 failures
+    check-clocks PASS FF: 5 of 5 clocks measured, worst insertion 179.3 ps, worst skew 19.1 ps, 0 failures
+    check-reserved-tracks PASS: 0 of 7470 M7 shapes on a reserved track, 60563 routed nets, in 6_final
+    own checks passed
+    FAIL slow ctrl_in_valid hold rise: model 154.7 ps, flat 150.6 ps
+    FAIL slow ctrl_in_data[0] hold fall: model 161.6 ps, flat 155.6 ps
+    FAIL slow ctrl_in_data[0] setup rise: model -69.2 ps, flat -73.0 ps
+    FAIL fast ctrl_in_data[0] hold fall: model 115.7 ps, flat 112.5 ps
+    views check FAILED
+
+The commits after 8adfcd8 change documents, records and the pending list's
+wording only.

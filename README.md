@@ -9,8 +9,10 @@ cells and 14 SRAM macros.
 
 <img src="runs/eggshell_cpr_route.png" width="240" alt="Routed layout of eggshell_cpr">
 
-The sign-off command gives SIGNOFF PASS on a clean checkout of 419839d.
-The block is still not signed off in full:
+Release 1.0 is commit 8adfcd8. The sign-off command gives SIGNOFF PASS
+on a clean checkout of 419839d and, with the release bars, on a clean
+checkout of 8adfcd8 (run records *Fourth whole sign-off* and *Release run*
+in `runs/`). The block is still not signed off in full:
 one of the project's own checks in `make signoff`, the comparison of the
 timing models' port arcs with flat timing in `make views-check`, fails and
 stands in `signoff/pending` (see Status). Every other own check passes.
@@ -75,7 +77,7 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-This is release 1.0 (*Eggshell-CPR release 1.0* in `doc/`).
+This is release 1.0, commit 8adfcd8 (*Eggshell-CPR release 1.0* in `doc/`).
 
 RTL freeze starts from commit 79052e7. Two RTL changes came after it, each
 for a report or a failing test: the reset synchronizers' scan bypass is a
