@@ -116,3 +116,6 @@ equiv: $(EQUIV_NETLIST)
 # Settings that only laypnr has, which flow/setup.tcl sources in every stage
 PNR_HOOK := tools/pnr_hook.tcl
 export PNR_HOOK
+# Settings of laypnr that flow/timing_model.tcl sources in the session that writes a timing model
+MODEL_HOOK := tools/model_hook.tcl
+export MODEL_HOOK
