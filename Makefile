@@ -177,7 +177,8 @@ $(VIEWS)/model_func.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_final.odb $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/model_func.sdc flow/timing_model.tcl flow/liberty.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_final.odb $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/model_func.sdc flow/timing_model.tcl flow/liberty.tcl \
+  $(MODEL_HOOK)
 	STAGE_IN=$(RESULTS_DIR)/6_final SPEF=$(VIEWS)/$(DESIGN)_$*.spef CORNER=$* MODEL_SDC=$(VIEWS)/model_func.sdc MODEL_OUT=$@ \
 	  $(PNR) -exit -no_init flow/timing_model.tcl 2>&1 | tee $(RESULTS_DIR)/logs/timing_model_$*.log
 

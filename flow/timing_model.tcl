@@ -14,6 +14,11 @@ set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 unset_case_analysis [get_ports scan_mode]
 
+# Settings of the layout tool that make it time the cells as the sign-off timer does
+if {[info exists ::env(MODEL_HOOK)]} {
+  source $::env(MODEL_HOOK)
+}
+
 write_timing_model -library_name eggshell_cpr_$corner $::env(MODEL_OUT)
 
 # Header

@@ -203,7 +203,53 @@ model's 161.6 ps for the worst arc. Its worst path ends at
 21.4 ps, where OpenSTA takes 35.0 ps for the same arc on the same path, so
 OpenSTA's worst path ends at ``u_ctrl.write_data[0]`` instead (155.6 ps).
 The two timers thus differ on some arcs of multi-input cells, and the
-models follow the layout tool. The miss stands in the pending list.
+models follow the layout tool.
+
+Cause and fix
+-------------
+
+On that path ``ctrl_in_data[0]`` reaches pins A2 and A3 of the same
+AO32x1 (``_079669_``, through ``hold7188``). The layout tool times the inputs
+of one gate that carry one signal as switching together unless it is told
+otherwise; OpenSTA times each input alone. Timed in the layout tool with
+inputs one by one, the same session gave OpenSTA's figures on that gate:
+the hold path moved to ``u_ctrl.write_data[0]`` through ``_071610_``/B1
+(28.79 ps, OpenSTA 28.79 ps), and the setup arc A3 to Y rise fell from
+42.03 ps to 38.22 ps (OpenSTA 38.21 ps). The models are now written with
+that setting, which the tools folder holds, and only the two Liberty models
+changed.
+
+``make views-check`` with the rewritten models, on the build of the fourth
+whole sign-off (layout of 419839d) and its slack report, passed: slack
+again within 0.1 ps of sign-off's in every mode and corner, and every arc
+of the 12 ports within 1.1 ps of flat timing. The largest differences are
+on hold arcs at SS, where the model asks 1.1 ps less than flat timing
+(``ctrl_in_data[0]``, ``ctrl_in_valid``, ``lane0_rx_data[0]``); the
+largest the other way is 0.1 ps.
+
+.. list-table:: Failing arcs before and after, ps
+   :header-rows: 1
+
+   * - Arc
+     - Model before
+     - Model after
+     - Flat
+   * - ``ctrl_in_valid`` hold, rise, SS
+     - 154.7
+     - 149.5
+     - 150.6
+   * - ``ctrl_in_data[0]`` hold, fall, SS
+     - 161.6
+     - 154.4
+     - 155.6
+   * - ``ctrl_in_data[0]`` setup, rise, SS
+     - -69.2
+     - -73.0
+     - -73.0
+   * - ``ctrl_in_data[0]`` hold, fall, FF
+     - 115.7
+     - 112.2
+     - 112.5
 
 Not checked
 -----------
