@@ -1,14 +1,25 @@
-Eggshell-CPR release 1.0
+Eggshell-CPR release 1.1
 ========================
 
-Release 1.0, commit 8adfcd8, hands over one routed ``eggshell_cpr``, the
-IQ-correcting carrier phase recovery block of the 60 GHz backhaul
-receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
-and 14 SRAM macros.
-The layout is the one that a clean checkout of 419839d builds. The
-commits from there to the release change documents, records and the tools
-page only, and leave every layout input as it was; a clean checkout of the
+Release 1.1 hands over one routed ``eggshell_cpr``, the IQ-correcting
+carrier phase recovery block of the 60 GHz backhaul receiver, hardened in
+ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks and 14 SRAM macros.
+The block is signed off. The layout is that of release 1.0 (commit
+8adfcd8), which a clean checkout of 419839d first built. Every layout
+input has stayed as it was since then, and a clean checkout of this
 release builds the same routed DEF byte for byte.
+
+Changes from release 1.0
+------------------------
+
+The two timing models in ``views/`` are written anew. The layout tool that
+writes them now times the inputs of one gate that carry one signal each
+alone, as OpenSTA does. With its default, which takes such inputs as
+switching together, four control-input arcs of the 1.0 models asked up to
+6.0 ps more setup or hold than flat timing of the block, and ``make
+views-check`` failed. The 1.1 models match flat timing within 1.1 ps on
+every compared arc (*Hand-off views read back*). The abstract, netlist,
+parasitics, SDCs and GDS are unchanged.
 
 Views
 -----
@@ -47,10 +58,12 @@ insertion delays for the chip are in *Integration notes*.
 Sign-off
 --------
 
-The whole sign-off of a clean checkout of 419839d by ``make signoff``, and
-the recorded and release runs that followed, are in the run records
-*Fourth whole sign-off* and *Release run*, and the README's table of
-targets comes from them.
+``make signoff`` on a clean checkout of a3e9e38, which holds the new
+models, ended in SIGNOFF PASS with every one of the project's own checks
+passing (run record *Fifth whole sign-off*), and the README's table of
+targets comes from it. The figures that sign-off records were written by
+the fourth whole sign-off (419839d) and held in the fifth. The release bars
+on a clean checkout of the release are in *Release run*.
 
 Acceptance
 ----------
@@ -66,15 +79,14 @@ Open items and weaknesses
 
 These stand at this release.
 
-- The timing models ask for up to 6.0 ps more setup or hold than flat
-  timing of the block on four control-input arcs, which is more than the
-  3 ps that ``make views-check`` allows, so that check fails and stands in
-  the pending list. Every such difference is on the safe side, and the
-  largest one the other way is 1.1 ps. The models are written by the
-  layout tool, whose timer takes some arcs of multi-input cells apart from
-  OpenSTA's (21.4 ps against 35.0 ps for an AO32x1 arc on the worst path). The read-back of the netlist,
-  parasitics and hand-off constraints matches sign-off's slack within
-  0.1 ps in both modes at both corners.
+- The models are set against flat timing on 12 ports only. On those, the
+  largest difference is on hold arcs at SS, where a model asks 1.1 ps less
+  hold than flat timing of the block.
+- The models, like sign-off's timer, take each gate input alone. Where one
+  signal reaches several inputs of a gate (``ctrl_in_data[0]`` into an
+  AO32x1, for one), the layout tool's joint timing gave that gate's fall
+  21.4 ps where one input alone takes 35.0 ps. Hold on such paths may
+  therefore have less margin than the models and sign-off show.
 - A chip's timer must read the kit's sequential cells from the mended copies
   that ``make views`` writes. With the kit's files as shipped, OpenSTA
   passes no rising edge through a clock gate held open by case analysis,

@@ -7,7 +7,7 @@ WNS and TNS are for ``core_clk`` (the lane clocks have over 1 ns of slack in
 every run so far), hold is the worst hold slack of any clock. The figures
 that sign-off compares in later runs are in ``signoff.csv``, which
 ``signoff run signoff/eggshell_cpr.toml --record`` wrote last in the
-fourth whole run. Overflow is the global router's, and DRC is the router's
+fourth whole run, and the fifth whole run held them. Overflow is the global router's, and DRC is the router's
 marker count.
 
 .. list-table::
@@ -136,6 +136,16 @@ marker count.
    * - release run, clean checkout (*Release run*)
      - 8adfcd8
      - GDS, views, release bars, own checks
+     - +24.6 (sign-off, worst mode and corner)
+     - 0
+     - +8.5
+     - 3 edges over the adjusted capacity, none over the tracks
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,555
+     - 8,276.9
+   * - fifth whole sign-off, clean checkout, models rewritten (*Fifth whole sign-off*)
+     - a3e9e38
+     - GDS, views, whole sign-off, own checks
      - +24.6 (sign-off, worst mode and corner)
      - 0
      - +8.5

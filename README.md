@@ -9,19 +9,18 @@ cells and 14 SRAM macros.
 
 <img src="runs/eggshell_cpr_route.png" width="240" alt="Routed layout of eggshell_cpr">
 
-Release 1.0 is commit 8adfcd8. The sign-off command gives SIGNOFF PASS
-on a clean checkout of 419839d and, with the release bars, on a clean
-checkout of 8adfcd8 (run records *Fourth whole sign-off* and *Release run*
-in `runs/`). The block is still not signed off in full:
-one of the project's own checks in `make signoff`, the comparison of the
-timing models' port arcs with flat timing in `make views-check`, fails and
-stands in `signoff/pending` (see Status). Every other own check passes.
+The block is signed off: `make signoff` on a clean checkout of a3e9e38
+ended in SIGNOFF PASS with every one of the project's own checks passing,
+and `signoff/pending` is empty (run record *Fifth whole sign-off* in
+`runs/`). Release 1.1 is the commit that records that run (*Eggshell-CPR
+release 1.1* in `doc/`).
 
 ## Targets
 
-Measured on the whole sign-off of a clean checkout of 419839d
-(run record *Fourth whole sign-off* in `runs/`) and the project's own
-checks on the same build, unless another run is named. Timing is at SS
+Measured on the whole sign-off of a clean checkout of a3e9e38
+(run record *Fifth whole sign-off* in `runs/`) and the project's own
+checks on the same build, unless another run is named. Its routed layout
+is byte for byte that of 419839d and 324317a. Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and
 extracted parasitics, in both modes.
 
@@ -43,6 +42,7 @@ extracted parasitics, in both modes.
 | Static IR drop | 3% per rail | 2.76% |
 | Routing | M1 to M7, one M7 track in three free, power on M8 and M9 | no signal wire on a reserved track, M8 or M9 |
 | DRC and LVS | no error beyond a stock block's | 0 and clean |
+| Hand-off views | GDS, LEF, timing model, SDC for both modes, netlist | all built by `make views`; read back at sign-off's slack within 0.1 ps, model arcs within 1.1 ps of flat timing (`make views-check`) |
 
 ## Build and test
 
@@ -77,7 +77,9 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-This is release 1.0, commit 8adfcd8 (*Eggshell-CPR release 1.0* in `doc/`).
+This is release 1.1 (*Eggshell-CPR release 1.1* in `doc/`). It has the
+layout of release 1.0 (commit 8adfcd8) and timing models rewritten so that
+they agree with the sign-off timer.
 
 RTL freeze starts from commit 79052e7. Two RTL changes came after it, each
 for a report or a failing test: the reset synchronizers' scan bypass is a
@@ -91,13 +93,11 @@ free, Liberty models at SS and FF, the final netlist, SPEF per corner and
 a stand-alone SDC for each mode at each corner. The abstract and the models
 are also committed in `views/`, and sign-off proves them equal to a
 rebuild. `make views-check` reads the views back: its slack matches
-sign-off's within 0.1 ps in both modes at both corners.
+sign-off's within 0.1 ps in both modes at both corners, and the models'
+port arcs match flat timing within 1.1 ps.
 
-Open:
+Nothing stands in `signoff/pending`. Further notes:
 
-- The timing models ask for up to 6.0 ps more setup or hold than flat
-  timing on four control-input arcs, over the 3 ps that `make views-check`
-  allows, so that check fails. It stands in `signoff/pending`.
 - The block is one level, so no flat timing across a hierarchy is needed.
 - Known weaknesses of the design and the bench are listed in
   *Eggshell-CPR verification*, section Known weaknesses and misses, and
@@ -109,5 +109,5 @@ The documents are reStructuredText in `doc/`: *Eggshell-CPR plan* (the
 specification, with the floorplan, clocking and budgets), *Eggshell-CPR
 interface* (ports, blocks, registers and resets), *Integration notes*,
 *Design review*, *Eggshell-CPR verification* and *Eggshell-CPR release
-1.0* (the release notes). The tools are described in
+1.1* (the release notes). The tools are described in
 *Tools* in `tools/`, and the run records are kept in `runs/`.
