@@ -1,9 +1,10 @@
 Eggshell-CPR release 1.1
 ========================
 
-Release 1.1 hands over one routed ``eggshell_cpr``, the IQ-correcting
-carrier phase recovery block of the 60 GHz backhaul receiver, hardened in
-ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks and 14 SRAM macros.
+Release 1.1, commit 22a1b05, hands over one routed ``eggshell_cpr``, the
+IQ-correcting carrier phase recovery block of the 60 GHz backhaul
+receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
+and 14 SRAM macros.
 The block is signed off. The layout is that of release 1.0 (commit
 8adfcd8), which a clean checkout of 419839d first built. Every layout
 input has stayed as it was since then, and a clean checkout of this
@@ -63,7 +64,7 @@ models, ended in SIGNOFF PASS with every one of the project's own checks
 passing (run record *Fifth whole sign-off*), and the README's table of
 targets comes from it. The figures that sign-off records were written by
 the fourth whole sign-off (419839d) and held in the fifth. The release bars
-on a clean checkout of the release are in *Release run*.
+on a clean checkout of the release are in *Release runs*.
 
 Acceptance
 ----------

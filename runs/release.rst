@@ -1,5 +1,54 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 22a1b05. It differs from a3e9e38, the commit of the
+fifth whole sign-off, in documents, records and the pending list only. A
+clean checkout of it was built from an empty build folder with ``make
+views route-picture`` (16 minutes, with an empty ``HOME``), and the release
+bars were run on that build with ``signoff run signoff/eggshell_cpr.toml
+--release``. The routed DEF is byte for byte that of release 1.0 and of
+the fifth whole sign-off, and the committed views equal the ones built.
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  crossings    5 of 5 items passed, 268 s
+    PASS  slack        45 of 45 items passed, 422 s
+    PASS  lvs          7 of 7 items passed, 541 s
+    PASS  gatesim      24 of 24 items passed, 1088 s
+    PASS  drc          3 of 3 items passed, 1120 s
+    PASS  ir           2 of 2 items passed, 1464 s
+    PASS  rtl          7 of 7 items passed, 1802 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS eggshell_cpr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check of the whole run passed (the lines above are a selection).
+The project's own checks, with the view read-back against this run's slack
+report (``make -k own-checks views-check``), all passed on the same build:
+
+.. code-block:: text
+
+    check-scan PASS build/eggshell_cpr/6_final.v: 16 chains of 393 to 624 flops, 9059 flops in place, two capture pulses per running clock
+    check-xprop PASS rtl/files.f: 2190 core cycles checked, 1026 groups and 125 responses out, three resets
+    check-slvt PASS: SLVT share within 32 % in 2 netlists
+    check-gray PASS SS: 8 buses, worst delay 458.5 ps, worst skew 7.6 ps, 0 failures
+    check-gray PASS FF: 8 buses, worst delay 213.5 ps, worst skew 4.9 ps, 0 failures
+    check-clocks PASS SS: 5 of 5 clocks measured, worst insertion 302.6 ps, worst skew 33.6 ps, 0 failures
+    check-clocks PASS FF: 5 of 5 clocks measured, worst insertion 179.3 ps, worst skew 19.1 ps, 0 failures
+    check-reserved-tracks PASS: 0 of 7470 M7 shapes on a reserved track, 60563 routed nets, in 6_final
+    own checks passed
+    views check passed
+
+The run's check times are longer than in the fifth whole sign-off because
+a CI run of the same commit shared the machine with it.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 8adfcd8. A clean checkout of it was built from an
 empty build folder with ``make views route-picture`` (19 minutes, with an

@@ -133,7 +133,7 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 56,555
      - 8,276.9
-   * - release run, clean checkout (*Release run*)
+   * - release 1.0 run, clean checkout (*Release runs*)
      - 8adfcd8
      - GDS, views, release bars, own checks
      - +24.6 (sign-off, worst mode and corner)
@@ -146,6 +146,16 @@ marker count.
    * - fifth whole sign-off, clean checkout, models rewritten (*Fifth whole sign-off*)
      - a3e9e38
      - GDS, views, whole sign-off, own checks
+     - +24.6 (sign-off, worst mode and corner)
+     - 0
+     - +8.5
+     - 3 edges over the adjusted capacity, none over the tracks
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,555
+     - 8,276.9
+   * - release 1.1 run, clean checkout (*Release runs*)
+     - 22a1b05
+     - GDS, views, release bars, own checks
      - +24.6 (sign-off, worst mode and corner)
      - 0
      - +8.5

@@ -80,4 +80,4 @@ models rewritten on the fourth run's build. The arcs that had failed:
      - 110.0 mW
 
 The release bars were not part of this run; they were run on the release
-commit (*Release run*). The typical corner still has no hand-off view.
+commit (*Release runs*). The typical corner still has no hand-off view.

@@ -40,7 +40,7 @@ which renews ``runs/signoff.csv``:
 
 Every check passed in the recorded run too, with the same figures. The
 command's own verdict on this build is SIGNOFF PASS. The release run on the
-commit that holds the new file is in *Release run*.
+commit that holds the new file is in *Release runs*.
 
 The project's own checks on the same build:
 

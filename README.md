@@ -12,7 +12,8 @@ cells and 14 SRAM macros.
 The block is signed off: `make signoff` on a clean checkout of a3e9e38
 ended in SIGNOFF PASS with every one of the project's own checks passing,
 and `signoff/pending` is empty (run record *Fifth whole sign-off* in
-`runs/`). Release 1.1 is the commit that records that run (*Eggshell-CPR
+`runs/`). Release 1.1 is commit 22a1b05, whose clean checkout also
+passed the release bars (*Release runs*; release notes *Eggshell-CPR
 release 1.1* in `doc/`).
 
 ## Targets
@@ -77,7 +78,7 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-This is release 1.1 (*Eggshell-CPR release 1.1* in `doc/`). It has the
+This is release 1.1, commit 22a1b05 (*Eggshell-CPR release 1.1* in `doc/`). It has the
 layout of release 1.0 (commit 8adfcd8) and timing models rewritten so that
 they agree with the sign-off timer.
 
