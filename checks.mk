@@ -56,26 +56,32 @@ check-slvt-synth:
 # The routed layout has a SPEF file for each corner, and without one the parasitics are estimated
 # from placement. Both corners run even when the first misses, and the noise of reading the views is
 # left out. A second argument names a script other than flow/check_NAME.tcl.
-define corner_check
-	@if [ -z "$(LAYOUT_STAGE)" ]; then echo "check-$(1) FAIL: no placed layout in $(RESULTS_DIR)"; exit 1; fi; \
+# A third argument sets variables for the script, and a fourth names the logs where the first can't.
+define corner_loop
+	if [ -z "$(LAYOUT_STAGE)" ]; then echo "check-$(1) FAIL: no placed layout in $(RESULTS_DIR)"; exit 1; fi; \
 	status=0; \
 	for pair in SS,slow FF,fast; do \
 	  corner=$${pair%,*}; \
 	  spef=$(LAYOUT_STAGE)_$${pair#*,}.spef; \
 	  if [ ! -f $$spef ]; then spef=""; fi; \
-	  log=$(CHECKS_DIR)/$(1)_$$corner.log; \
-	  CORNER=$$corner STAGE_IN=$(LAYOUT_STAGE) SPEF=$$spef $(PNR) -exit -no_init flow/$(or $(2),check_$(1)).tcl \
+	  log=$(CHECKS_DIR)/$(or $(4),$(1))_$$corner.log; \
+	  $(3) CORNER=$$corner STAGE_IN=$(LAYOUT_STAGE) SPEF=$$spef $(PNR) -exit -no_init flow/$(or $(2),check_$(1)).tcl \
 	    > $$log 2>&1 || status=1; \
 	  grep -v -e '^read ' -e '^\[INFO' -e '^generated-by' $$log; \
 	done; \
 	exit $$status
 endef
+corner_check = @$(call corner_loop,$(1),$(2),$(3),$(4))
 
 check-gray: | $(CHECKS_DIR)
 	$(call corner_check,gray)
 
+# The functional clocks with the functional constraints, then scan_clk with the shift constraints
 check-clocks: | $(CHECKS_DIR)
-	$(call corner_check,clocks)
+	@status=0; \
+	( $(call corner_loop,clocks) ) || status=1; \
+	( $(call corner_loop,clocks,,SDC=$(SHIFT_SDC) CLOCK_MODE=shift,clocks_shift) ) || status=1; \
+	exit $$status
 
 # Clock tree structure for the run records: cells by level, and the paths to the first and last
 # registers and to every memory

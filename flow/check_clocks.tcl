@@ -1,13 +1,30 @@
-# Insertion delay and skew of each functional clock tree at one corner
+# Insertion delay and skew of each clock tree at one corner, in one mode
+# CLOCK_MODE func (the default) measures the functional clocks with the functional constraints, and
+# CLOCK_MODE shift measures scan_clk with the shift constraints, where it clocks every register and
+# memory behind the five clock switches.
 
 source [file join [file dirname [info script]] corner.tcl]
 
 # Limits of the specification (Eggshell-CPR plan, section Clocks, resets and test), in ps
+# Skew is limited in every domain, insertion on core_clk and the lane clocks only.
 set insertion_limit 350.0
 set skew_limit 80.0
-set domains {core_clk lane0_rclk lane1_rclk lane2_rclk lane3_rclk}
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+switch $mode {
+  func {
+    set domains {core_clk lane0_rclk lane1_rclk lane2_rclk lane3_rclk}
+    set insertion_limited $domains
+  }
+  shift {
+    set domains {scan_clk}
+    set insertion_limited {}
+  }
+  default {
+    error "Clock mode $mode is neither func nor shift"
+  }
+}
 
-puts "Clock trees at $corner, $stage, $parasitics (ps)"
+puts "Clock trees at $corner in $mode mode, $stage, $parasitics (ps)"
 puts "Latency is the late arrival at each register clock pin, derates included. Insertion is the largest"
 puts "latency of a domain and skew the largest less the smallest, so the derate adds no spread of its own."
 puts [format "%-11s %6s %6s %9s %9s %7s  %s" clock sinks leaf insertion earliest skew "latest and earliest sink"]
@@ -23,6 +40,38 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# The clock switch that a clock pin sits behind, found by walking up the drivers of its net through
+# buffers, inverters, clock gates and the switch's OR gate, for the spread of each tree in a domain
+set switch_of_net [dict create]
+proc clock_switch {net} {
+  global switch_of_net
+  set name [$net getName]
+  if {[dict exists $switch_of_net $name]} {
+    return [dict get $switch_of_net $name]
+  }
+  set driver [$net getFirstOutput]
+  set switch "none"
+  if {$driver eq "NULL" && [llength [$net getBTerms]] > 0} {
+    set switch "pin [[lindex [$net getBTerms] 0] getName]"
+  } elseif {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[regexp {^(.*u_clock_mux[^.]*)\.} [$inst getName] -> prefix]} {
+      set switch $prefix
+    } else {
+      foreach pin {A CLK A1} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set switch [clock_switch [$input getNet]]
+          break
+        }
+      }
+    }
+  }
+  dict set switch_of_net $name $switch
+  return $switch
+}
+
 set measured 0
 set worst_insertion 0.0
 set worst_skew 0.0
@@ -68,6 +117,27 @@ foreach name $domains {
   if {$latest eq ""} {
     continue
   }
+  # Spread behind each clock switch, where the domain passes several
+  set trees [dict create]
+  foreach pin $pins {
+    set latency [get_property $pin arrival_max_rise]
+    if {$latency eq "" || ![string is double $latency]} {
+      continue
+    }
+    set switch [string map {\\ {}} [clock_switch [[sta::sta_to_db_pin $pin] getNet]]]
+    if {![dict exists $trees $switch]} {
+      dict set trees $switch [list 0 $latency $latency]
+    }
+    lassign [dict get $trees $switch] count low high
+    dict set trees $switch [list [incr count] [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
+  }
+  if {[dict size $trees] > 1} {
+    dict for {switch figures} $trees {
+      lassign $figures count low high
+      puts [format "  behind %-26s %6d sinks from %7.1f to %7.1f, %5.1f apart" $switch $count $low $high \
+        [expr {$high - $low}]]
+    }
+  }
   incr measured
   set insertion [lindex $latest 0]
   set skew [expr {$insertion - [lindex $earliest 0]}]
@@ -75,11 +145,40 @@ foreach name $domains {
     [lindex $earliest 0] $skew [lindex $latest 1] [lindex $earliest 1]]
   set worst_insertion [expr {max($worst_insertion, $insertion)}]
   set worst_skew [expr {max($worst_skew, $skew)}]
-  if {$insertion > $insertion_limit} {
+  if {$name in $insertion_limited && $insertion > $insertion_limit} {
     lappend failures [format "%s: insertion %.1f ps over %.0f" $name $insertion $insertion_limit]
   }
   if {$skew > $skew_limit} {
     lappend failures [format "%s: skew %.1f ps over %.0f" $name $skew $skew_limit]
+  }
+}
+
+# In shift, scan_clk must reach every register and memory clock pin but those of the switches' own
+# capture controllers, which stay on the raw functional clocks.
+if {$mode eq "shift" && [llength [get_clocks -quiet scan_clk]] == 1} {
+  set reached [dict create]
+  foreach pin [all_registers -clock [get_clocks scan_clk] -clock_pins] {
+    dict set reached [get_full_name $pin] 1
+  }
+  foreach pin $memory_clock_pins {
+    if {[lsearch -exact [get_property $pin clocks] [get_clocks scan_clk]] >= 0} {
+      dict set reached [get_full_name $pin] 1
+    }
+  }
+  set missed {}
+  foreach pin [concat [all_registers -clock_pins] $memory_clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $reached $name] && ![string match *u_clock_mux* $name]} {
+      lappend missed $name
+    }
+  }
+  puts [format "scan_clk reaches %d clock pins, misses %d outside the clock switches" [dict size $reached] \
+    [llength $missed]]
+  foreach name [lrange $missed 0 9] {
+    lappend failures "scan_clk does not reach $name"
+  }
+  if {[llength $missed] > 10} {
+    lappend failures "scan_clk misses [expr {[llength $missed] - 10}] more clock pins"
   }
 }
 
@@ -99,8 +198,8 @@ foreach failure $failures {
   puts "FAIL $failure"
 }
 set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
-puts [format "check-clocks %s %s: %d of %d clocks measured, worst insertion %.1f ps, worst skew %.1f ps, %d failures, on %s with %s" \
-  $verdict $corner $measured [llength $domains] $worst_insertion $worst_skew [llength $failures] $stage $parasitics]
+puts [format "check-clocks %s %s %s: %d of %d clocks measured, worst insertion %.1f ps, worst skew %.1f ps, %d failures, on %s with %s" \
+  $verdict $corner $mode $measured [llength $domains] $worst_insertion $worst_skew [llength $failures] $stage $parasitics]
 if {$verdict ne "PASS"} {
   exit 1
 }

@@ -9,12 +9,16 @@ cells and 14 SRAM macros.
 
 <img src="runs/eggshell_cpr_route.png" width="240" alt="Routed layout of eggshell_cpr">
 
-The block is signed off: `make signoff` on a clean checkout of a3e9e38
-ended in SIGNOFF PASS with every one of the project's own checks passing,
-and `signoff/pending` is empty (run record *Fifth whole sign-off* in
-`runs/`). Release 1.1 is commit 22a1b05, whose clean checkout also
-passed the release bars (*Release runs*; release notes *Eggshell-CPR
-release 1.1* in `doc/`).
+The block is not signed off. `make signoff` on a clean checkout of
+a3e9e38 ended in SIGNOFF PASS with every one of the project's own checks
+passing at the time (run record *Fifth whole sign-off* in `runs/`), and
+release 1.1 is commit 22a1b05 (*Release runs*; release notes
+*Eggshell-CPR release 1.1* in `doc/`). But `make check-clocks` measured
+only the functional clocks then. It now measures `scan_clk` in the shift
+mode as well, where that clock reaches every register and memory, and on
+the layout of release 1.1 it spreads over 202.8 ps at SS and 114.8 ps at
+FF against the specification's 80 ps skew in each domain. Release 1.1
+misses that limit; the miss is listed in `signoff/pending`.
 
 ## Targets
 
@@ -34,7 +38,7 @@ extracted parasitics, in both modes.
 | Setup, both modes | slack of 0 or more | +24.6 ps (func, SS) |
 | Hold, both modes, SS and FF | slack of 0 or more | +8.5 ps (func and shift, FF) |
 | Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 458.5 ps and 7.6 ps at SS, 213.5 ps and 4.9 ps at FF |
-| Clock skew | 80 ps in each domain | 33.6 ps (core_clk, SS), lanes at most 22.5 ps |
+| Clock skew | 80 ps in each domain | 33.6 ps (core_clk, SS), lanes at most 22.5 ps; `scan_clk` in shift **202.8 ps at SS, 114.8 ps at FF: missed** (`make check-clocks` on the layout of 1.1) |
 | Insertion delay | 350 ps on core_clk and each lane clock | 302.6 ps on core_clk at SS, lanes at most 162.2 ps |
 | Port budgets | lane inputs 1.2/0.15 ns, outputs 400 ps, control 450 ps | met (sign-off sdc, slack and clocks) |
 | SLVT share | at most 32% of cells | 9.8% of the final netlist |
@@ -97,7 +101,8 @@ rebuild. `make views-check` reads the views back: its slack matches
 sign-off's within 0.1 ps in both modes at both corners, and the models'
 port arcs match flat timing within 1.1 ps.
 
-Nothing stands in `signoff/pending`. Further notes:
+`signoff/pending` lists one miss, `scan_clk` skew in shift (above).
+Further notes:
 
 - The block is one level, so no flat timing across a hierarchy is needed.
 - Known weaknesses of the design and the bench are listed in
