@@ -61,7 +61,7 @@ $(eval $(call stage,3_3_place,3_2_scan_stitch,flow/detail_place.tcl flow/timing.
 
 # Stages behind the clock tree time both modes at both corners.
 TIMED := flow/scenes.tcl flow/reports.tcl $(SDC) $(SHIFT_SDC)
-$(eval $(call stage,4_1_cts,3_3_place,flow/clock_tree.tcl flow/timing.tcl flow/reports.tcl $(SDC),clock_tree))
+$(eval $(call stage,4_1_cts,3_3_place,flow/clock_tree.tcl flow/timing.tcl $(TIMED),clock_tree))
 $(eval $(call stage,4_2_repair,4_1_cts,flow/repair.tcl $(TIMED),repair))
 $(eval $(call stage,5_1_global_route,4_2_repair,flow/global_route.tcl $(TIMED),global_route))
 $(eval $(call stage,5_2_detail_route,5_1_global_route,flow/detail_route.tcl $(TIMED),detail_route))

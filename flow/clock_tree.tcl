@@ -118,8 +118,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # scan_clk
 # In the functional mode scan_clk is held low, so no tree is built from it, and the port would drive the
-# scan gates of the five clock switches directly. It gets a clock buffer at its pin, like every other port.
-insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [get_nets scan_clk] -buffer_name scan_clk_port \
+# scan gates of the five clock switches directly. It gets the root buffer of a clock tree at its pin,
+# which drives the trunk to the core switch's scan gate; the lane switches' feeds are added below.
+insert_buffer -buffer_cell $clock_root_buffer -net [get_nets scan_clk] -buffer_name scan_clk_port \
   -net_name scan_clk_port
 
 # Trunks from the clock pins
@@ -157,6 +158,38 @@ foreach clock [all_clocks] {
   odb::dbInst_destroy $repeater
   odb::dbNet_destroy $below
 }
+
+# Scan gates beside their switches
+# Each clock switch ORs a functional and a scan clock gate. The tree builder moves the functional gate
+# and the OR gate to the root of the tree, beside the clock pin for a lane and near the middle of the die
+# for the core, but leaves the scan gate where placement put it. On the first layouts the core switch's
+# scan gate stood 70 um from its OR gate, and its ICGx1 drove that wire. Each scan gate is set beside
+# its OR gate, so that scan_clk, like the functional clock, reaches the switch on a buffered trunk.
+set scan_gates {}
+foreach inst [$block getInsts] {
+  if {![string match {*u_clock_mux*.u_scan_gate.u_icg} [$inst getName]]} {
+    continue
+  }
+  set joins {}
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend joins [$term getInst]
+    }
+  }
+  if {[llength $joins] != 1} {
+    error "[$inst getName] drives [llength $joins] pins, not its switch's OR gate alone"
+  }
+  lassign [$inst getLocation] x y
+  lassign [[lindex $joins 0] getLocation] or_x or_y
+  $inst setLocation $or_x $or_y
+  lappend scan_gates $inst
+  puts [format "%s: moved from %.1f, %.1f um beside %s at %.1f, %.1f um" [$inst getName] [microns $x] [microns $y] \
+    [[lindex $joins 0] getName] [microns $or_x] [microns $or_y]]
+}
+if {[llength $scan_gates] != 5} {
+  error "[llength $scan_gates] scan gates found, not one in each of the five clock switches"
+}
+detailed_placement
 
 # Memories on the register tree
 # A memory clock pin loads its driver like about fifty register clock pins, and most memories stand apart
@@ -306,16 +339,259 @@ dict for {feed group} $feed_groups {
 
 # Later repairs would resize or take out the hand-placed buffers.
 set_dont_touch $memory_buffers
+
+# scan_clk feeds of the lane switches
+# In shift scan_clk clocks every register and memory through the five switches. A register behind the
+# core switch is 8 to 10 cells below it and one behind a lane switch 5 or 6, so with every scan gate fed
+# from the root the lane registers come first: at SS, with placement estimates, the spread over all five
+# trees was 126 ps where this was first tried. Each lane switch's scan gate is fed instead by a chain of buffers from the root, spread
+# along the line from the root buffer to the gate. Its length is chosen from the late arrivals in the
+# shift mode at both corners: the chain that puts the lane's registers nearest the middle of the core
+# switch's registers, judged by the larger of the two corners' spreads over both trees, since a chain of
+# cells and the core's long wires do not slow alike from FF to SS.
+source $flow_dir/scenes.tcl
+set_mode shift
+set scan_clock [get_clocks scan_clk]
+set shift_scenes {slow_shift fast_shift}
+
+proc late_arrival {pin scene} {
+  set text [sta::redirect_string_begin; report_arrival -digits 3 -scene $scene $pin; sta::redirect_string_end]
+  if {![regexp {\(scan_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "No rising scan_clk arrival at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+
+# Lowest and highest late arrival over some pins in each shift scene
+proc arrival_window {pins} {
+  global shift_scenes
+  set window {}
+  foreach scene $shift_scenes {
+    set arrivals [lmap pin $pins {late_arrival $pin $scene}]
+    lappend window [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  return $window
+}
+
+# The scan gate above a clock pin, through buffers, clock gates and the switch's OR gate
+proc scan_gate_above {term} {
+  set net [$term getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(.*u_clock_mux[^.]*)\.u_(func|scan)_gate\.u_icg$} [$inst getName] -> switch]} {
+      return "$switch.u_scan_gate.u_icg"
+    }
+    set next ""
+    foreach pin {A CLK A1} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+}
+
+# Register and memory clock pins behind each scan gate, every tenth kept for the measurement
+set sinks [dict create]
+set count 0
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock] && [lsearch -exact [get_property $pin clocks] $scan_clock] >= 0} {
+        lappend macro_pins $pin
+      }
+    }
+  }
+}
+foreach pin [concat [all_registers -clock $scan_clock -clock_pins] $macro_pins] {
+  set gate [scan_gate_above [sta::sta_to_db_pin $pin]]
+  if {$gate eq ""} {
+    error "No scan gate above [get_full_name $pin]"
+  }
+  if {[incr count] % 10 == 0 || [lsearch -exact $macro_pins $pin] >= 0} {
+    dict lappend sinks $gate $pin
+  }
+}
+set core_gate [lsearch -inline -all [dict keys $sinks] u_clock_mux_core.*]
+if {[llength $core_gate] != 1 || [dict size $sinks] != 5} {
+  error "scan_clk sinks found behind [dict size $sinks] scan gates: [dict keys $sinks]"
+}
+set core_window [arrival_window [dict get $sinks $core_gate]]
+foreach scene $shift_scenes corner_window $core_window {
+  puts [format "scan_clk, %s: core registers from %.1f to %.1f ps" $scene {*}$corner_window]
+}
+
+set root_inst [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set root_net [[$root_inst findITerm Y] getNet]
+lassign [$root_inst getLocation] root_x root_y
+set feed_master [[ord::get_db] findMaster $scan_feed_buffer]
+
+# Chain of length buffers from the root to one gate, spread evenly along the line between them
+proc build_feed {gate length} {
+  global block root_net root_x root_y feed_master
+  set gate_clock [$gate findITerm CLK]
+  set old [$gate_clock getNet]
+  $gate_clock disconnect
+  while {$old ne $root_net} {
+    set driver [[$old getFirstOutput] getInst]
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $above
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  if {![regexp {lane\\?\[([0-9]+)\\?\]} [$gate getName] -> lane]} {
+    error "[$gate getName] is not a lane switch's scan gate"
+  }
+  set net $root_net
+  for {set stage 1} {$stage <= $length} {incr stage} {
+    # The instance and its output net take different names, which the parasitics files need.
+    set buffer [odb::dbInst_create $block $feed_master clkbuf_scan_lane${lane}_$stage]
+    set output [odb::dbNet_create $block clknet_scan_lane${lane}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($root_x + ($gate_x - $root_x) * $stage / double($length))}] \
+      [expr {round($root_y + ($gate_y - $root_y) * $stage / double($length))}]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $gate_clock connect $net
+}
+
+# A score is less than another by its spread, and at equal spreads by the distance of the middles.
+proc better {score than} {
+  lassign $score spread apart
+  lassign $than than_spread than_apart
+  return [expr {$spread < $than_spread - 0.05 || (abs($spread - $than_spread) <= 0.05 && $apart < $than_apart)}]
+}
+
+# Spread of a lane's window and the core's together at the worse corner, and how far the middles lie apart
+proc joint_spread {window} {
+  global core_window
+  set spread 0.0
+  set apart 0.0
+  foreach corner_window $window core $core_window {
+    lassign $corner_window low high
+    lassign $core core_low core_high
+    set spread [expr {max($spread, max($high, $core_high) - min($low, $core_low))}]
+    set apart [expr {$apart + abs(($low + $high - $core_low - $core_high) / 2.0)}]
+  }
+  return [list $spread $apart]
+}
+
+proc measure_lanes {lengths} {
+  global sinks
+  dict for {gate length} $lengths {
+    build_feed [odb::dbBlock_findInst [ord::get_db_block] $gate] $length
+  }
+  estimate_parasitics -placement
+  set windows [dict create]
+  dict for {gate length} $lengths {
+    set window [arrival_window [dict get $sinks $gate]]
+    dict set windows $gate $window
+    puts [format "scan_clk, %s on %d buffers: registers from %.1f to %.1f ps (SS), %.1f to %.1f ps (FF), %.1f ps together with the core at the worse corner" \
+      $gate $length {*}[join $window] [lindex [joint_spread $window] 0]]
+  }
+  return $windows
+}
+
+# Two trial lengths give each lane's delay a stage at each corner, and with it a first guess. The chain
+# does not add delay evenly, since a longer chain has shorter wires between its buffers, so each lane's
+# length then moves one buffer at a time towards the better score until both neighbours of the best
+# have been measured.
+set lane_gates [lsearch -inline -all -not [dict keys $sinks] u_clock_mux_core.*]
+set trial 4
+set results [dict create]
+foreach length [list 0 $trial] {
+  set windows [measure_lanes [dict create {*}[concat {*}[lmap gate $lane_gates {list $gate $length}]]]]
+  foreach gate $lane_gates {
+    dict set results $gate $length [dict get $windows $gate]
+  }
+}
+proc best_length {measured} {
+  set best ""
+  dict for {length window} $measured {
+    set score [joint_spread $window]
+    if {$best eq "" || [better $score $best_score]} {
+      set best $length
+      set best_score $score
+    }
+  }
+  return $best
+}
+set next [dict create]
+foreach gate $lane_gates {
+  set best ""
+  for {set length 0} {$length <= $scan_feed_longest} {incr length} {
+    set window {}
+    foreach w0 [dict get $results $gate 0] w1 [dict get $results $gate $trial] {
+      set stage [expr {([lindex $w1 0] + [lindex $w1 1] - [lindex $w0 0] - [lindex $w0 1]) / 2.0 / $trial}]
+      lappend window [list [expr {[lindex $w0 0] + $stage * $length}] [expr {[lindex $w0 1] + $stage * $length}]]
+    }
+    set score [joint_spread $window]
+    if {$best eq "" || [better $score $best_score]} {
+      set best $length
+      set best_score $score
+    }
+  }
+  dict set next $gate $best
+}
+for {set round 0} {[dict size $next] > 0} {incr round} {
+  if {$round == $scan_feed_longest} {
+    error "scan_clk feeds: no best chain length found in $round rounds"
+  }
+  set lengths [dict create]
+  foreach gate $lane_gates {
+    dict set lengths $gate [expr {[dict exists $next $gate] ? [dict get $next $gate] : [best_length [dict get $results $gate]]}]
+  }
+  set windows [measure_lanes $lengths]
+  dict for {gate length} $lengths {
+    dict set results $gate $length [dict get $windows $gate]
+  }
+  set next [dict create]
+  foreach gate $lane_gates {
+    set best [best_length [dict get $results $gate]]
+    foreach length [list [expr {$best - 1}] [expr {$best + 1}]] {
+      if {$length >= 0 && $length <= $scan_feed_longest && ![dict exists $results $gate $length]} {
+        dict set next $gate $length
+        break
+      }
+    }
+  }
+}
+set chosen [dict create]
+foreach gate $lane_gates {
+  dict set chosen $gate [best_length [dict get $results $gate]]
+}
+set windows [measure_lanes $chosen]
+set scan_feeds {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_scan_lane* [$inst getName]] || $inst eq $root_inst} {
+    lappend scan_feeds [get_cells [$inst getName]]
+  }
+}
+# Later repairs would resize or take out the chains.
+set_dont_touch $scan_feeds
+puts "scan_clk: [llength $scan_feeds] buffers from the pin to the lane switches, chains of [dict values $chosen]"
 global_connect
 
 detailed_placement
 check_placement -verbose
 
 # Reports
-set ::clock_tree_built 1
-source $flow_dir/timing.tcl
-unset_case_analysis [get_ports scan_mode]
+set_mode func
 estimate_parasitics -placement
-stage_report
+stage_report {slow_func slow_shift} {slow_func fast_func slow_shift fast_shift}
 
 save_stage

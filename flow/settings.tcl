@@ -66,6 +66,9 @@ set clock_skew_target 50
 set memory_arrival_window 10
 set memory_feed_buffer BUFx16f_ASAP7_75t_L
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
+# scan_clk feeds of the lane switches: buffer of the delay chains, and the longest chain tried
+set scan_feed_buffer BUFx4_ASAP7_75t_L
+set scan_feed_longest 24
 
 # timing repair, ps
 set setup_margin 10
