@@ -71,8 +71,10 @@ set scan_feed_buffer BUFx4_ASAP7_75t_L
 set scan_feed_longest 24
 
 # timing repair, ps
+# Routed and extracted, the worst hold at FF comes out about 1.5 ps under the margin (8.5 ps at a margin
+# of 10, a scan path in the derotator); 11 keeps it near 10.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 11
 
 # global route
 set routing_adjustment 0.25
