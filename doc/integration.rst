@@ -132,8 +132,10 @@ bounded to 800 ps with a bit-to-bit skew of at most 300 ps.
 
 Insertion delay inside the block, from the clock pin to the register and
 memory clock pins, for balancing at the chip level. Figures are late
-arrivals with the 5% derate, from ``make check-clocks`` on the layout with
-extracted parasitics:
+arrivals with the 5% derate, from ``make check-clocks`` on the layout of
+release 1.2 with extracted parasitics (run record *Sixth whole sign-off*);
+the functional clocks are read with the functional constraints and
+``scan_clk`` with the shift constraints:
 
 .. list-table::
    :header-rows: 1
@@ -142,20 +144,31 @@ extracted parasitics:
      - SS, first and last (ps)
      - FF, first and last (ps)
    * - ``core_clk``
-     - 269.0 to 302.6
-     - 160.2 to 179.3
+     - 268.3 to 302.6
+     - 159.8 to 179.7
    * - ``lane0_rclk``
-     - 140.2 to 162.0
-     - 79.8 to 94.0
+     - 140.0 to 161.8
+     - 79.7 to 94.0
    * - ``lane1_rclk``
-     - 139.2 to 161.8
-     - 78.6 to 92.6
+     - 139.2 to 162.0
+     - 78.5 to 92.5
    * - ``lane2_rclk``
-     - 144.2 to 161.2
-     - 82.2 to 92.2
+     - 144.3 to 161.3
+     - 82.3 to 92.3
    * - ``lane3_rclk``
-     - 143.3 to 162.2
-     - 81.4 to 93.3
+     - 144.2 to 162.8
+     - 82.1 to 93.6
+   * - ``scan_clk``, shift
+     - 276.3 to 339.1
+     - 165.6 to 195.4
+
+In shift ``scan_clk`` clocks every register and memory of the block,
+through the five clock switches, so the tester's or the chip's test clock
+sees one tree with the insertion above and a spread of 62.9 ps at SS and
+29.8 ps at FF. The scan ports' budgets (2 ns each way of the 10 ns period)
+count from the mean arrival of ``scan_clk`` at the registers, not from the
+pin. In capture the registers take the functional clocks, with the
+figures of the rows above.
 
 Lane inputs are source-synchronous: the PHY launches data with its
 recovered clock, and the block's budget counts from that clock at the pin

@@ -416,6 +416,18 @@ two edges and closes it again. The gate's enable is also masked with
 ``scan_en`` itself, so shift holds the functional gate closed by structure.
 The controller's flops stay off the scan chains.
 
+In shift ``scan_clk`` reaches every register and memory through the five
+switches, so it is one more domain under the 80 ps skew limit, though the
+insertion limit does not name it. A register behind the core switch is
+8 to 10 cells below it and one behind a lane switch 5 or 6, so a
+``scan_clk`` that reached all five switches at once would clock the lane
+registers well before the core's. The layout therefore sets each switch's
+scan gate beside its OR gate, gives ``scan_clk`` a root buffer at its pin
+that drives the core switch's scan gate, and feeds each lane switch's scan
+gate through a chain of buffers whose length is chosen from the arrivals
+at SS and FF, so that the lane registers fall inside the core registers'
+window at both corners.
+
 Stall gates
 ~~~~~~~~~~~
 

@@ -1,26 +1,43 @@
-Eggshell-CPR release 1.1
+Eggshell-CPR release 1.2
 ========================
 
-Release 1.1, commit 22a1b05, hands over one routed ``eggshell_cpr``, the
+Release 1.2 hands over one routed ``eggshell_cpr``, the
 IQ-correcting carrier phase recovery block of the 60 GHz backhaul
 receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
-and 14 SRAM macros.
-The block is signed off. The layout is that of release 1.0 (commit
-8adfcd8), which a clean checkout of 419839d first built. Every layout
-input has stayed as it was since then, and a clean checkout of this
-release builds the same routed DEF byte for byte.
+and 14 SRAM macros. The block is signed off. Its layout was first built
+by a clean checkout of 7d37eb4 (run record *Sixth whole sign-off*), and
+a clean checkout of this release builds the same routed DEF.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-The two timing models in ``views/`` are written anew. The layout tool that
-writes them now times the inputs of one gate that carry one signal each
-alone, as OpenSTA does. With its default, which takes such inputs as
-switching together, four control-input arcs of the 1.0 models asked up to
-6.0 ps more setup or hold than flat timing of the block, and ``make
-views-check`` failed. The 1.1 models match flat timing within 1.1 ps on
-every compared arc (*Hand-off views read back*). The abstract, netlist,
-parasitics, SDCs and GDS are unchanged.
+Release 1.1 missed one of the specification's targets, which no check of
+the project measured then: 80 ps of skew in each domain, for ``scan_clk``.
+In the shift mode that clock reaches every register and memory through the
+five clock switches, and on the 1.1 layout it spread over 202.8 ps at SS
+and 114.8 ps at FF. The registers behind the core switch came 110 to
+200 ps after those behind the lane switches, because the switches' scan
+gates stayed where placement had put them, one of them 70 um from its
+switch, and one BUFx4 at the pin drove all five (run record *scan_clk
+skew in shift*).
+
+- ``make check-clocks`` now also measures ``scan_clk`` with the shift
+  constraints at SS and FF, over every register and memory clock pin that
+  it reaches, and fails above 80 ps.
+- The clock tree stage sets each scan gate beside its switch's OR gate,
+  gives ``scan_clk`` a BUFx16f root at its pin, and feeds each lane
+  switch's scan gate through a chain of 3 to 6 BUFx4 whose length is chosen
+  from the arrivals at SS and FF. ``scan_clk`` now spreads over 62.9 ps at
+  SS and 29.8 ps at FF; its insertion fell from 421.5 to 339.1 ps at SS.
+- The hold repair margin is 11 ps instead of 10, which keeps the routed
+  worst hold at FF above release 1.1's.
+- The write pointers of the elastic buffers lost the hold buffers that the
+  unbalanced shift clock had needed, and the read pointers gained some:
+  the Gray pointers' worst delay fell from 458.5 to 200.2 ps at SS and
+  their worst skew rose from 7.6 to 24.3 ps, against 800 and 300 ps.
+- The RTL, outline, pins and functional clock trees are as they were
+  (``core_clk`` insertion 302.6 ps at SS in both). The two timing models
+  are rebuilt; the LEF abstract is byte for byte that of 1.1.
 
 Views
 -----
@@ -59,12 +76,13 @@ insertion delays for the chip are in *Integration notes*.
 Sign-off
 --------
 
-``make signoff`` on a clean checkout of a3e9e38, which holds the new
-models, ended in SIGNOFF PASS with every one of the project's own checks
-passing (run record *Fifth whole sign-off*), and the README's table of
-targets comes from it. The figures that sign-off records were written by
-the fourth whole sign-off (419839d) and held in the fifth. The release bars
-on a clean checkout of the release are in *Release runs*.
+``make signoff`` on a clean checkout of 7d37eb4, which holds the new
+``scan_clk`` feeds and models, ended in SIGNOFF PASS with every one of the
+project's own checks passing, ``scan_clk`` among them (run record *Sixth
+whole sign-off*), and the README's table of targets comes from it. The
+figures that sign-off records were written by the fourth whole sign-off
+(419839d) and held, within the command's 2%, in the fifth and sixth. The
+release bars on a clean checkout of the release are in *Release runs*.
 
 Acceptance
 ----------
@@ -81,8 +99,9 @@ Open items and weaknesses
 These stand at this release.
 
 - The models are set against flat timing on 12 ports only. On those, the
-  largest difference is on hold arcs at SS, where a model asks 1.1 ps less
-  hold than flat timing of the block.
+  largest difference is 0.7 ps, on output arcs at SS, where a model gives
+  more delay than flat timing of the block; the largest on the optimistic
+  side is 0.2 ps.
 - The models, like sign-off's timer, take each gate input alone. Where one
   signal reaches several inputs of a gate (``ctrl_in_data[0]`` into an
   AO32x1, for one), the layout tool's joint timing gave that gate's fall
@@ -100,9 +119,15 @@ These stand at this release.
 - The abstract blocks M9 over the whole die, over the supply straps too.
 - The memories have typical views only, which both corners take, so every
   figure that rests on a memory's timing is an estimate.
-- In the shift mode ``scan_clk`` reaches the registers on average 358 ps
-  after its pin at SS (sign-off's ``clock_latency_ns``). The specification's
-  insertion limit names ``core_clk`` and the lane clocks only.
+- In the shift mode ``scan_clk`` reaches the registers on average
+  284 ps after its pin at SS (sign-off's ``clock_latency_ns``; 358 ps in
+  1.1). The specification's insertion limit names ``core_clk`` and the
+  lane clocks only.
+- The ``scan_clk`` chains are sized with placement estimates at the clock
+  tree stage, where the spread was 41.6 ps at SS; routed it is 62.9 ps,
+  17 ps under the limit. A layout whose routing moves the trees further
+  apart could miss it with the same chains, and ``make check-clocks``
+  would then fail.
 - The design and bench weaknesses listed in *Eggshell-CPR verification*,
   section Known weaknesses and misses, among them the reference model's
   one listed miss (interpolation error up to 1.5 fine steps).

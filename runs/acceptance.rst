@@ -3,10 +3,15 @@ Acceptance results
 
 The specification accepts the block on two results: a timing report of
 every Gray pointer bus at both corners, and a bench run with lane skew and
-clock offset that loses or repeats no symbol. Both come from the clean
-checkout of 419839d that ``make signoff`` rebuilt and signed off (see
-*Fourth whole sign-off*), whose routed DEF is byte for byte the layout of
-324317a.
+clock offset that loses or repeats no symbol. The Gray pointer report
+below is that of the layout of release 1.2, from the clean checkout of
+7d37eb4 that ``make signoff`` rebuilt and signed off (see *Sixth whole
+sign-off*). The bench run's figures below and the first Gray pointer
+report came from the clean checkout of 419839d (see *Fourth whole
+sign-off*), the layout of releases 1.0 and 1.1; the RTL and bench have not
+changed since, and in the sixth whole sign-off ``skew_ppm`` passed again
+on the synthesized and the final netlist of release 1.2 (``gatesim``,
+``final/test=skew_ppm``).
 
 Gray pointer buses
 ------------------
@@ -32,35 +37,45 @@ clocks and the 5% derates, and lists every bit.
 
 The reports of both corners are committed beside this page, as
 ``acceptance_gray_ss.txt`` and ``acceptance_gray_ff.txt`` (the check's
-output with the tool's information lines left out). Their summaries:
+output with the tool's information lines left out). Their summaries on
+the layout of release 1.2:
 
 .. code-block:: text
 
     SS, 6_final, parasitics from 6_final_slow.spef (ps)
     Limits: delay 800 ps, skew 300 ps
     bus           delay min  delay max       skew  verdict
-    lane0 write       361.5      366.7        6.0  within
-    lane0 read         82.8       87.6        4.7  within
-    lane1 write       403.7      409.2        5.5  within
-    lane1 read         84.9       92.8        7.6  within
-    lane2 write       445.1      452.7        7.1  within
-    lane2 read         85.7       89.2        7.5  within
-    lane3 write       454.3      458.5        3.6  within
-    lane3 read         84.8       87.7        3.0  within
-    check-gray PASS SS: 8 buses, worst delay 458.5 ps, worst skew 7.6 ps, 0 failures
+    lane0 write       157.2      174.9       19.0  within
+    lane0 read        141.5      155.6       13.3  within
+    lane1 write       141.8      148.8        5.9  within
+    lane1 read        172.9      197.2       24.3  within
+    lane2 write       150.6      163.2       12.6  within
+    lane2 read        156.0      175.8       13.9  within
+    lane3 write       151.4      158.4        8.0  within
+    lane3 read        182.4      200.2       17.2  within
+    check-gray PASS SS: 8 buses, worst delay 200.2 ps, worst skew 24.3 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
 
     FF, 6_final, parasitics from 6_final_fast.spef (ps)
     Limits: delay 800 ps, skew 300 ps
     bus           delay min  delay max       skew  verdict
-    lane0 write       169.6      172.0        3.1  within
-    lane0 read         41.2       43.5        2.5  within
-    lane1 write       188.6      191.4        3.7  within
-    lane1 read         42.1       46.3        3.9  within
-    lane2 write       207.4      210.5        2.8  within
-    lane2 read         42.5       44.3        4.9  within
-    lane3 write       211.4      213.5        2.0  within
-    lane3 read         42.1       43.6        1.9  within
-    check-gray PASS FF: 8 buses, worst delay 213.5 ps, worst skew 4.9 ps, 0 failures
+    lane0 write        75.6       83.5        8.4  within
+    lane0 read         69.5       77.0        7.1  within
+    lane1 write        70.3       73.3        3.1  within
+    lane1 read         82.8       92.5        9.9  within
+    lane2 write        74.9       77.9        3.0  within
+    lane2 read         77.2       86.2        7.1  within
+    lane3 write        74.3       76.7        2.5  within
+    lane3 read         86.5       94.6        7.4  within
+    check-gray PASS FF: 8 buses, worst delay 94.6 ps, worst skew 9.9 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+
+On the layout of releases 1.0 and 1.1 the write pointers had 361.5 to
+458.5 ps of delay at SS and the read pointers 82.8 to 92.8 ps, with a skew
+of at most 7.6 ps (4.9 ps at FF). The write pointers are same-clock paths
+in the shift mode, where ``scan_clk`` then reached the lane registers
+110 to 200 ps before the core's, and hold repair in that mode had padded
+them. With ``scan_clk`` balanced (*scan_clk skew in shift*) that padding
+is gone, and the read pointers take the smaller padding that a balanced
+pair needs, which differs more from bit to bit.
 
 Lane skew and clock offset
 --------------------------

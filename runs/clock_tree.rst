@@ -253,7 +253,9 @@ one BUFx4 at its pin. The specification's insertion limit names
 ``core_clk`` and the lane clocks, which ``check-clocks`` measures. Read by
 hand at SS with the shift constraints, ``scan_clk`` arrives at 232 to
 419 ps on the final build (226 to 465 ps before). We did not trace which
-clock gives ``clock_skew_ns`` (0.178).
+clock gives ``clock_skew_ns`` (0.178) here; it was traced later to
+``scan_clk`` in shift at SS (run record *scan_clk skew in shift*), which
+missed the specification's 80 ps skew until release 1.2.
 
 Not checked
 -----------

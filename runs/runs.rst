@@ -7,7 +7,7 @@ WNS and TNS are for ``core_clk`` (the lane clocks have over 1 ns of slack in
 every run so far), hold is the worst hold slack of any clock. The figures
 that sign-off compares in later runs are in ``signoff.csv``, which
 ``signoff run signoff/eggshell_cpr.toml --record`` wrote last in the
-fourth whole run, and the fifth whole run held them. Overflow is the global router's, and DRC is the router's
+fourth whole run, and the fifth and sixth whole runs held them. Overflow is the global router's, and DRC is the router's
 marker count.
 
 .. list-table::
@@ -163,3 +163,33 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 56,555
      - 8,276.9
+   * - ``scan_clk`` measured in shift on the layout of 1.1, check fails (*scan_clk skew in shift*)
+     - a70d5f4 (layout of 49a9690)
+     - own check on the routed layout
+     - +24.6 (sign-off, fifth run)
+     - 0
+     - +8.5
+     - 3 edges over the adjusted capacity, none over the tracks
+     - 0 router markers
+     - 56,555
+     - 8,276.9
+   * - ``scan_clk`` feeds, hold margin 10 ps, clean checkout (*scan_clk skew in shift*)
+     - 78acac8
+     - GDS, views, whole sign-off (rebuilt failed on the old models)
+     - +26.0 (sign-off, worst mode and corner)
+     - 0
+     - +8.5 (8.498)
+     - 1 edge over the adjusted capacity, none over the tracks
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,493
+     - 8,267.5
+   * - sixth whole sign-off, clean checkout, ``scan_clk`` feeds and hold margin 11 ps (*Sixth whole sign-off*)
+     - 7d37eb4
+     - GDS, views, whole sign-off, own checks
+     - +29.6 (sign-off, worst mode and corner)
+     - 0
+     - +9.7
+     - 3 edges over the adjusted capacity, none over the tracks
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,661
+     - 8,282.1

@@ -9,23 +9,20 @@ cells and 14 SRAM macros.
 
 <img src="runs/eggshell_cpr_route.png" width="240" alt="Routed layout of eggshell_cpr">
 
-The block is not signed off. `make signoff` on a clean checkout of
-a3e9e38 ended in SIGNOFF PASS with every one of the project's own checks
-passing at the time (run record *Fifth whole sign-off* in `runs/`), and
-release 1.1 is commit 22a1b05 (*Release runs*; release notes
-*Eggshell-CPR release 1.1* in `doc/`). But `make check-clocks` measured
-only the functional clocks then. It now measures `scan_clk` in the shift
-mode as well, where that clock reaches every register and memory, and on
-the layout of release 1.1 it spreads over 202.8 ps at SS and 114.8 ps at
-FF against the specification's 80 ps skew in each domain. Release 1.1
-misses that limit; the miss is listed in `signoff/pending`.
+The block is signed off: `make signoff` on a clean checkout of 7d37eb4
+ended in SIGNOFF PASS with every one of the project's own checks passing,
+`scan_clk` skew in shift among them, and `signoff/pending` is empty (run
+record *Sixth whole sign-off* in `runs/`). Release 1.2 is the commit that
+records that run (*Eggshell-CPR release 1.2* in `doc/`). Release 1.1
+(22a1b05) missed the specification's 80 ps skew limit on `scan_clk`, which
+the project's checks did not measure then: 202.8 ps at SS (run record
+*scan_clk skew in shift*).
 
 ## Targets
 
-Measured on the whole sign-off of a clean checkout of a3e9e38
-(run record *Fifth whole sign-off* in `runs/`) and the project's own
-checks on the same build, unless another run is named. Its routed layout
-is byte for byte that of 419839d and 324317a. Timing is at SS
+Measured on the whole sign-off of a clean checkout of 7d37eb4
+(run record *Sixth whole sign-off* in `runs/`) and the project's own
+checks on the same build, unless another run is named. Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and
 extracted parasitics, in both modes.
 
@@ -34,20 +31,20 @@ extracted parasitics, in both modes.
 | Throughput | 4 symbols per valid core cycle | 4 (3.93 symbols per cycle overall, bench `workload`) |
 | Corrector loop, 27 groups | at most 32 cycles | 31 cycles in every bench run |
 | Lane skew and clock offset | 8 blocks, +/-200 ppm, no lost or repeated symbol | none lost or repeated, on the RTL and the final netlist (bench `skew_ppm`, run record *Acceptance results*) |
-| Size | about 50,000 cells | 47,478 synthesized, 53,704 placed |
-| Setup, both modes | slack of 0 or more | +24.6 ps (func, SS) |
-| Hold, both modes, SS and FF | slack of 0 or more | +8.5 ps (func and shift, FF) |
-| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 458.5 ps and 7.6 ps at SS, 213.5 ps and 4.9 ps at FF |
-| Clock skew | 80 ps in each domain | 33.6 ps (core_clk, SS), lanes at most 22.5 ps; `scan_clk` in shift **202.8 ps at SS, 114.8 ps at FF: missed** (`make check-clocks` on the layout of 1.1) |
-| Insertion delay | 350 ps on core_clk and each lane clock | 302.6 ps on core_clk at SS, lanes at most 162.2 ps |
+| Size | about 50,000 cells | 47,478 synthesized, 53,810 placed |
+| Setup, both modes | slack of 0 or more | +29.6 ps (func, SS) |
+| Hold, both modes, SS and FF | slack of 0 or more | +9.7 ps (func and shift, FF) |
+| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 200.2 ps and 24.3 ps at SS, 94.6 ps and 9.9 ps at FF |
+| Clock skew | 80 ps in each domain | core_clk 34.3 ps, lane clocks at most 22.8 ps (functional constraints, SS); scan_clk 62.9 ps at SS and 29.8 ps at FF (shift constraints); every domain at SS and FF by `make check-clocks` |
+| Insertion delay | 350 ps on core_clk and each lane clock | 302.6 ps on core_clk at SS, lanes at most 162.8 ps |
 | Port budgets | lane inputs 1.2/0.15 ns, outputs 400 ps, control 450 ps | met (sign-off sdc, slack and clocks) |
-| SLVT share | at most 32% of cells | 9.8% of the final netlist |
+| SLVT share | at most 32% of cells | 11.3% of the final netlist (13.6% synthesized) |
 | Outline | about 1.6:1, die at most 18,924 um2 | die 109.512 x 172.800 um (1.58:1), 18,923.7 um2 |
 | Starting utilization | 52% | 51.1% (54.7% routed) |
 | Static IR drop | 3% per rail | 2.76% |
 | Routing | M1 to M7, one M7 track in three free, power on M8 and M9 | no signal wire on a reserved track, M8 or M9 |
 | DRC and LVS | no error beyond a stock block's | 0 and clean |
-| Hand-off views | GDS, LEF, timing model, SDC for both modes, netlist | all built by `make views`; read back at sign-off's slack within 0.1 ps, model arcs within 1.1 ps of flat timing (`make views-check`) |
+| Hand-off views | GDS, LEF, timing model, SDC for both modes, netlist | all built by `make views`; read back at sign-off's slack within 0.1 ps, model arcs within 0.7 ps of flat timing (`make views-check`) |
 
 ## Build and test
 
@@ -82,9 +79,13 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-This is release 1.1, commit 22a1b05 (*Eggshell-CPR release 1.1* in `doc/`). It has the
-layout of release 1.0 (commit 8adfcd8) and timing models rewritten so that
-they agree with the sign-off timer.
+This is release 1.2 (*Eggshell-CPR release 1.2* in `doc/`). It keeps the
+RTL, outline, pins and functional clock trees of release 1.1 (commit
+22a1b05) and distributes `scan_clk` anew: each clock switch's scan gate
+stands beside its switch, a root buffer at the pin drives the core
+switch, and each lane switch is fed through a delay chain sized at both
+corners, so that `scan_clk` meets the 80 ps skew limit in shift. The hold
+repair margin went from 10 to 11 ps, and the timing models were rebuilt.
 
 RTL freeze starts from commit 79052e7. Two RTL changes came after it, each
 for a report or a failing test: the reset synchronizers' scan bypass is a
@@ -99,10 +100,9 @@ a stand-alone SDC for each mode at each corner. The abstract and the models
 are also committed in `views/`, and sign-off proves them equal to a
 rebuild. `make views-check` reads the views back: its slack matches
 sign-off's within 0.1 ps in both modes at both corners, and the models'
-port arcs match flat timing within 1.1 ps.
+port arcs match flat timing within 0.7 ps.
 
-`signoff/pending` lists one miss, `scan_clk` skew in shift (above).
-Further notes:
+Nothing stands in `signoff/pending`. Further notes:
 
 - The block is one level, so no flat timing across a hierarchy is needed.
 - Known weaknesses of the design and the bench are listed in
@@ -115,5 +115,5 @@ The documents are reStructuredText in `doc/`: *Eggshell-CPR plan* (the
 specification, with the floorplan, clocking and budgets), *Eggshell-CPR
 interface* (ports, blocks, registers and resets), *Integration notes*,
 *Design review*, *Eggshell-CPR verification* and *Eggshell-CPR release
-1.1* (the release notes). The tools are described in
+1.2* (the release notes). The tools are described in
 *Tools* in `tools/`, and the run records are kept in `runs/`.
