@@ -1,7 +1,7 @@
 Eggshell-CPR release 1.2
 ========================
 
-Release 1.2 hands over one routed ``eggshell_cpr``, the
+Release 1.2, commit d8c707e, hands over one routed ``eggshell_cpr``, the
 IQ-correcting carrier phase recovery block of the 60 GHz backhaul
 receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
 and 14 SRAM macros. The block is signed off. Its layout was first built

@@ -1,6 +1,56 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit d8c707e. It differs from 7d37eb4, the commit of the
+sixth whole sign-off, in documents, records and the pending list only. A
+clean checkout of it was built from an empty build folder with ``make
+views route-picture`` (20 minutes, with an empty ``HOME``), and the release
+bars were run on that build with ``signoff run signoff/eggshell_cpr.toml
+--release`` (28 minutes, exit status 0). The routed DEF is byte for byte
+that of the sixth whole sign-off, the committed views equal the ones
+built, and the routed picture is the committed one.
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  crossings    5 of 5 items passed, 264 s
+    PASS  slack        45 of 45 items passed, 410 s
+    PASS  lvs          7 of 7 items passed, 544 s
+    PASS  gatesim      24 of 24 items passed, 1048 s
+    PASS  drc          3 of 3 items passed, 1048 s
+    PASS  clocks       22 of 22 items passed, 1339 s
+    PASS  ir           2 of 2 items passed, 1383 s
+    PASS  rtl          7 of 7 items passed, 1688 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS eggshell_cpr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check of the whole run passed (the lines above are a selection).
+The project's own checks, with the view read-back against this run's slack
+report (``make -k own-checks views-check``), all passed on the same build:
+
+.. code-block:: text
+
+    check-scan PASS build/eggshell_cpr/6_final.v: 16 chains of 393 to 624 flops, 9059 flops in place, two capture pulses per running clock
+    check-xprop PASS rtl/files.f: 2190 core cycles checked, 1026 groups and 125 responses out, three resets
+    check-slvt PASS: SLVT share within 32 % in 2 netlists
+    check-gray PASS SS: 8 buses, worst delay 200.2 ps, worst skew 24.3 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-gray PASS FF: 8 buses, worst delay 94.6 ps, worst skew 9.9 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-clocks PASS SS func: 5 of 5 clocks measured, worst insertion 302.6 ps, worst skew 34.3 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS FF func: 5 of 5 clocks measured, worst insertion 179.7 ps, worst skew 19.9 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-clocks PASS SS shift: 1 of 1 clocks measured, worst insertion 339.1 ps, worst skew 62.9 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS FF shift: 1 of 1 clocks measured, worst insertion 195.4 ps, worst skew 29.8 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-reserved-tracks PASS: 0 of 6561 M7 shapes on a reserved track, 60669 routed nets, in 6_final
+    own checks passed
+    views check passed
+
+A CI run of the same commit shared the machine with the first half of
+this run.
+
 Release 1.1
 -----------
 

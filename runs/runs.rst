@@ -193,3 +193,13 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 56,661
      - 8,282.1
+   * - release 1.2 run, clean checkout (*Release runs*)
+     - d8c707e
+     - GDS, views, release bars, own checks
+     - +29.6 (sign-off, worst mode and corner)
+     - 0
+     - +9.7
+     - 3 edges over the adjusted capacity, none over the tracks
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,661
+     - 8,282.1

@@ -12,8 +12,9 @@ cells and 14 SRAM macros.
 The block is signed off: `make signoff` on a clean checkout of 7d37eb4
 ended in SIGNOFF PASS with every one of the project's own checks passing,
 `scan_clk` skew in shift among them, and `signoff/pending` is empty (run
-record *Sixth whole sign-off* in `runs/`). Release 1.2 is the commit that
-records that run (*Eggshell-CPR release 1.2* in `doc/`). Release 1.1
+record *Sixth whole sign-off* in `runs/`). Release 1.2 is commit d8c707e,
+whose clean checkout also passed the release bars (*Release runs*;
+release notes *Eggshell-CPR release 1.2* in `doc/`). Release 1.1
 (22a1b05) missed the specification's 80 ps skew limit on `scan_clk`, which
 the project's checks did not measure then: 202.8 ps at SS (run record
 *scan_clk skew in shift*).
@@ -79,7 +80,7 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-This is release 1.2 (*Eggshell-CPR release 1.2* in `doc/`). It keeps the
+This is release 1.2, commit d8c707e (*Eggshell-CPR release 1.2* in `doc/`). It keeps the
 RTL, outline, pins and functional clock trees of release 1.1 (commit
 22a1b05) and distributes `scan_clk` anew: each clock switch's scan gate
 stands beside its switch, a root buffer at the pin drives the core
