@@ -490,6 +490,11 @@ writes take the low bits of the field and ignore the rest.
 
 RC counters saturate at 0xFFFF and are cleared by a write of any value.
 
+From release 1.3 on, PHASE reads the estimate interpolated with the
+rounded quotient and shift (*Eggshell-CPR plan*, section Window and
+search). In release 1.2 both are floored, so its PHASE leans toward the
+best test phase.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 

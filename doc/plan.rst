@@ -151,9 +151,84 @@ is -1, ``Wn = Wm``, ``Wo = Wp``; otherwise it is +1, ``Wn = Wp``,
 distance of the same reference, section 2.1::
 
     N = Wo - Wn,  D = Wo - W_b*          (0 <= N <= D)
-    q = 0 if D = 0, else min(floor(16 N / D), 15)
+    q = 0 if D = 0, else floor(16 N / D + 1/2)     (0 to 16)
     H = round(512 / B)
+    est = (phi_b* + dir * ((q * H + 8) >> 4)) mod 1024
+
+This is the block's rule from release 1.3 on. The quotient rounds with
+ties up, so q reaches 16 at N = D, where the estimate lies halfway between
+two test phases. In hardware stage 15 keeps its two restoring steps, which
+give the high quotient bits qh and a remainder r with
+``16 N / D = 4 qh + 4 r / D``. Stage 16 then adds to ``4 qh`` the number of
+odd eighths that ``8 r`` reaches, by comparing it with D, 3D, 5D and 7D at
+once, and picks one of the estimates that it has formed beside the
+comparisons for each count. At N = D the remainder is D and qh is 3, which
+gives 16. No register is added, and the latency is unchanged.
+
+Release 1.2 floors both the quotient and the final shift::
+
+    q = 0 if D = 0, else min(floor(16 N / D), 15)
     est = (phi_b* + dir * ((q * H) >> 4)) mod 1024
+
+Both floors pull the estimate toward ``phi_b*``.
+
+We can bound the error that each rule adds to the exact interpolation
+``f * H`` with ``f = N / D`` from the quantization alone. At 9 test phases
+H is 57. Rounding keeps ``|q - 16 f|`` within 1/2, which moves the offset
+by at most H/32 = 1.8 binary units, and the final shift rounds to the
+nearest unit, which adds at most 1/2. The rounded rule is therefore within
+H/32 + 1/2 = 2.3 units on either side (reached at N/D = 15/32, where
+q = 8 and the offset is 29 against 26.7). The floor leaves ``16 f - q``
+between 0 and 1 (exactly 1 at N = D, where q stops at 15), so the offset
+falls short by up to H/16 = 3.6 units, and the floored shift loses up to
+almost 1 more. The floored rule is therefore short by up to H/16 + 1 = 4.6
+units, always toward ``phi_b*``.
+
+The measured tracking error is larger than these bounds, because the
+linear relation holds only roughly for window sums and because the QPSK
+and 16-QAM distances are shifted right by 2 and 1 bits. The table gives
+the noiseless tracking error of the model's self-check setup (offsets 0 to
+1022 binary units in steps of 2, 28 estimates each), run with each rule
+on the model of its release by ``python3 scripts/tracking_table.py`` after
+``make eco-source``. The patched model's self-check prints the QPSK figure
+of the rounded rule at 9 test phases as its listed miss. One fine step is
+4 binary units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test phases
+     - Modulation
+     - Worst, floored (1.2)
+     - Worst, rounded (1.3)
+     - Offsets above one fine step, 1.2 / 1.3
+   * - 9
+     - QPSK
+     - 7
+     - 5
+     - 19.1% / 0.8%
+   * - 9
+     - 16-QAM
+     - 8
+     - 4
+     - 11.9% / 0%
+   * - 8
+     - QPSK
+     - 6
+     - 4
+     - 7.8% / 0%
+   * - 8
+     - 16-QAM
+     - 6
+     - 4
+     - 7.8% / 0%
+
+The four QPSK offsets that miss one fine step with rounding at 9 test
+phases lie 12 and 19 units from a test phase. A probe on a copy of the
+model, which is not kept in the repository, interpolated their windows
+again with exact division and gave 4.2 units, and 3.1 units with the QPSK
+distance unshifted. The 2-bit shift is therefore what takes them past one
+fine step.
 
 Unwrap
 ~~~~~~

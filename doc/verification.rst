@@ -546,11 +546,17 @@ which check its parts against independent references and run first in CI.
    * - ``test_slicer_labels``
      - known labels, labels kept under a quarter turn, and noiseless
        symbols coming out with the labels they were sent with
+   * - ``test_interpolation``
+     - four windows worked out by hand at 9 test phases (a tie rounded up,
+       and q = 16 at the wrap among them), and 20,000 random windows at 6, 8,
+       9 and 12 test phases against a bit-serial division with a round bit
    * - ``test_phase_tracking_one_fine_step``
-     - noiseless QPSK and 16-QAM estimates within one fine step (4 binary
-       units) at every offset, a listed miss (see below)
+     - noiseless QPSK and 16-QAM estimates at 9 test phases within one fine
+       step (4 binary units) at every offset, a listed miss (see below)
    * - ``test_phase_tracking_two_fine_steps``
      - the same within two fine steps
+   * - ``test_phase_tracking_one_fine_step_eight_phases``
+     - the one-fine-step test at 8 test phases
    * - ``test_lane_receiver``
      - the entry types that the receiver writes for a stream with a header
        error, a dropped block, a marker row and a 12-row drop
@@ -585,11 +591,14 @@ These stand open. Figures name the run that gave them.
   trade against each other. At the chosen 9 test phases the generator
   reports no wrong label in any case, but the margin against that effect
   has not been measured.
-- The interpolation floors q, so the estimate leans toward the best test
-  phase. In the model's noiseless tracking test the error reaches 6 binary
-  units (1.5 fine steps) at about 8% of offsets for QPSK and 16-QAM.
-  Rounding q would halve that part. The model follows the specification,
-  and the model's one-fine-step test stays in as a listed miss.
+- Since release 1.3 the interpolation rounds q and the final shift, and
+  noiseless 16-QAM at 9 test phases and both modulations at 8 stay within
+  one fine step. QPSK at 9 test phases is still 5 binary units off at 4 of
+  the 512 offsets (0.8%, against 7 units at 19.1% of offsets with 1.2's
+  floors), because the 2-bit shift of its distance coarsens the window
+  sums. The model's one-fine-step test stays in as a listed miss. The
+  figures and the probe behind the cause are in the plan, section Window
+  and search.
 - With a DC step shift ``sd`` of 6 the DC loop hunts by about +/-2 LSB
   (standard deviation 2.3 LSB when the model runs the ``impairments``
   stream), because a DC step of up to 0.25 LSB a group meets the 28-group
