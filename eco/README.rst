@@ -1,0 +1,34 @@
+Functional ECO of release 1.3
+=============================
+
+Release 1.3 changes the phase interpolation of the search unit from floored
+to rounded (*Eggshell-CPR plan*, section Window and search). It is built as a
+functional ECO on the routed database of release 1.2, so the frozen RTL, model,
+cases, testbench, constraints and flow scripts stay as they are, and ``make``
+still rebuilds release 1.2's layout.
+
+The changes to the sources are patches, which ``make eco-source`` applies to a
+copy in ``build/eco`` before it generates that copy's cases from the patched
+model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changes
+   * - ``rtl.patch``
+     - stage 16 of ``cpr_bps_search``: rounded quotient and shift
+   * - ``model.patch``
+     - ``interpolate`` of the reference model, its tests at 9 test phases
+   * - ``bench.patch``
+     - the block testbench reads the copy's cases, and the search unit gets a
+       testbench of its own with a vector generator
+   * - ``mutants/``
+     - deliberately broken copies of the patched search unit, each of which
+       the unit testbench must catch (``make ECO=1 check-search-unit``)
+
+With ``ECO=1`` every target works on the ECO: synthesis of the patched RTL
+into ``build/eggshell_cpr_eco``, the cone swap on the frozen design's routed
+database (``eco.mk``), routing, fill, the final database, the views and the
+project's own checks. Its sign-off configuration is
+``signoff/eggshell_cpr_eco.toml``.

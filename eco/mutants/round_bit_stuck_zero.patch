@@ -1,0 +1,18 @@
+deliberate test bug: the rounding bit stuck at 0, so q is floor(16 N / D)
+--- a/rtl/cpr_bps_search.sv
++++ b/rtl/cpr_bps_search.sv
+@@ -197,10 +197,10 @@
+ 
+   always_comb begin
+     scaled_remainder = {2'b00, remainder_15, 3'b000};
+-    margin[0] = scaled_remainder - {5'b0, denominator};
+-    margin[1] = scaled_remainder - {4'b0, denominator, 1'b0} - {5'b0, denominator};
+-    margin[2] = scaled_remainder - {3'b0, denominator, 2'b0} - {5'b0, denominator};
+-    margin[3] = scaled_remainder - {2'b0, denominator, 3'b0} + {5'b0, denominator};
++    margin[0] = scaled_remainder - {4'b0, denominator, 1'b0};
++    margin[1] = scaled_remainder - {3'b0, denominator, 2'b0};
++    margin[2] = scaled_remainder - {3'b0, denominator, 2'b0} - {4'b0, denominator, 1'b0};
++    margin[3] = scaled_remainder - {2'b0, denominator, 3'b0};
+     for (int j = 0; j < 4; j++)
+       reached[j] = ~margin[j][16];
+ 
