@@ -6,8 +6,26 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := all
 DESIGN := eggshell_cpr
-RESULTS_DIR ?= build/$(DESIGN)
+BASE_DIR := build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Functional ECO
+# With ECO=1 every target works on the ECO's copy: the patched sources in build/eco, its synthesis
+# and layout in build/$(DESIGN)_eco, which starts from the routed database of the frozen design.
+ECO ?=
+ECO_SOURCE := build/eco
+ifneq ($(ECO),)
+RESULTS_DIR := build/$(DESIGN)_eco
+TOP_BUILD := $(RESULTS_DIR)
+SYNTH_FILE_LIST := $(ECO_SOURCE)/rtl/files.f
+RTL_FILES := $(ECO_SOURCE)/rtl/files.f
+SCAN_CHAINS := $(BASE_DIR)/3_2_scan_stitch.chains
+FLOORPLAN_DEF := $(BASE_DIR)/2_2_scan_swap.def
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
+CHECKS_DIR := build/checks_eco
+endif
+RESULTS_DIR ?= $(BASE_DIR)
 
 # The tools and the synthesis steps
 include tools/tools.mk
@@ -67,7 +85,11 @@ $(eval $(call stage,5_1_global_route,4_2_repair,flow/global_route.tcl $(TIMED),g
 $(eval $(call stage,5_2_detail_route,5_1_global_route,flow/detail_route.tcl $(TIMED),detail_route))
 $(eval $(call stage,5_3_eco,5_2_detail_route,flow/eco.tcl $(TIMED),eco))
 $(eval $(call stage,5_4_fill,5_3_eco,flow/fill.tcl,fill))
+ifeq ($(ECO),)
 $(eval $(call stage,6_final,5_4_fill,flow/final.tcl $(TIMED),final))
+else
+include eco/eco.mk
+endif
 
 floorplan: $(RESULTS_DIR)/2_6_pins.odb
 
@@ -216,20 +238,41 @@ views-check: $(VIEW_FILES) $(MENDED_LIBS)
 	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --mended $(MENDED) \
 	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --signoff $(SLACK_REPORT) --out $(CHECKS_DIR)/views
 
+# ECO sources and layout
+# The patches under eco/ go onto a copy of the frozen sources, whose cases are generated again from the
+# patched model. The ECO's layout starts from the frozen design's routed database.
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+.PHONY: eco-source eco
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: scripts/eco_source.py $(ECO_PATCHES) design.json $(wildcard rtl/*.sv rtl/files.f model/*.py tb/*.sv)
+	python3 scripts/eco_source.py --out $(ECO_SOURCE) --patches $(ECO_PATCHES)
+
+eco:
+	$(MAKE) final
+	$(MAKE) eco-source
+	$(MAKE) ECO=1 final
+
 # Sign-off
 # A clean rebuild of every stage to GDS and the views, then the sign-off command and the project's own
-# checks. Those checks join by adding their targets to SIGNOFF_CHECKS.
+# checks, for the frozen design and then for the ECO. Those checks join by adding their targets to
+# SIGNOFF_CHECKS.
 SIGNOFF_CHECKS ?=
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 signoff:
-	rm -rf $(RESULTS_DIR)
-	$(MAKE) views route-picture
-	$(MAKE) -k signoff-run signoff-checks
+	rm -rf $(BASE_DIR) build/$(DESIGN)_eco $(ECO_SOURCE)
+	status=0; \
+	{ $(MAKE) views route-picture && $(MAKE) -k signoff-run signoff-checks; } || status=1; \
+	{ $(MAKE) eco-source && $(MAKE) ECO=1 views route-picture && $(MAKE) ECO=1 -k signoff-run signoff-checks; } \
+	  || status=1; \
+	exit $$status
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 
 # The list is read when the recipe runs, so a make include that adds to it may come before or after this.
 signoff-checks:

@@ -10,6 +10,7 @@ MACRO_MODELS := rtl/macros/fakeram_32x46.sv rtl/macros/fakeregfile_64x64.sv
 # The latest netlist and layout stage that the flow has written, which are the final ones once routing is done.
 LATEST_NETLIST ?= $(firstword $(wildcard $(RESULTS_DIR)/6_final.v) $(RESULTS_DIR)/3_3_place.v)
 SCAN_CHAINS ?= $(RESULTS_DIR)/3_2_scan_stitch.chains
+FLOORPLAN_DEF ?= $(RESULTS_DIR)/2_2_scan_swap.def
 RTL_FILES ?= rtl/files.f
 LAYOUT_STAGE ?= $(basename $(lastword $(sort $(wildcard $(RESULTS_DIR)/[3456]_*.odb))))
 ROUTED_STAGE ?= $(basename $(lastword $(sort $(wildcard $(RESULTS_DIR)/5_[2-9]_*.odb $(RESULTS_DIR)/6_*.odb))))
@@ -92,7 +93,7 @@ clock-tree-report: | $(CHECKS_DIR)
 # The floorplan check of the flow covers the outline, the starting utilization and signal wires on
 # M8 and M9, here on the latest layout. The reserved M7 tracks need a routed one.
 check-outline: | $(CHECKS_DIR)
-	python3 flow/check_floorplan.py --def $(LAYOUT_STAGE).def --floorplan $(RESULTS_DIR)/2_2_scan_swap.def \
+	python3 flow/check_floorplan.py --def $(LAYOUT_STAGE).def --floorplan $(FLOORPLAN_DEF) \
 	  --chains $(SCAN_CHAINS) --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 	@if [ -z "$(ROUTED_STAGE)" ]; then echo "check-reserved-tracks FAIL: no routed layout in $(RESULTS_DIR)"; exit 1; fi; \
 	STAGE_IN=$(ROUTED_STAGE) $(PNR) -exit -no_init flow/check_reserved_tracks.tcl > $(CHECKS_DIR)/reserved_tracks.log 2>&1; \
