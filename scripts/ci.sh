@@ -25,9 +25,10 @@ step() {
 
 # A sign-off run passes only on its PARTIAL or OPEN verdict line.
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/eggshell_cpr.toml -j "$jobs" --out "$out" "$@" 2>&1 | tee "$out.log"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" -j "$jobs" --out "$out" "$@" 2>&1 | tee "$out.log"
   grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS) ' "$out.log"
 }
 
@@ -40,14 +41,20 @@ mkdir -p build/ci build/signoff
 
 step "reference model self-check" python3 model/test_model.py
 step "bench cases match their generator" cases_current
-step "sign-off function checks" signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
+step "sign-off function checks" signoff_step signoff/eggshell_cpr.toml build/signoff/ci_function \
+  --only lock,design,bench,coverage,mutants
+step "ECO sources patched and their cases generated from the patched model" make eco-source
+step "reference model self-check of the ECO" python3 build/eco/model/test_model.py
+step "search unit testbench of the ECO, with its deliberately broken copies" make ECO=1 check-search-unit
+step "sign-off function checks of the ECO" signoff_step signoff/eggshell_cpr_eco.toml build/signoff/ci_eco_function \
+  --only lock,design,bench,mutants
 step "synthesis" make synth
 step "layout through placement and its checks" make ci-place
 step "equivalence of the placed netlist" make equiv-place
 step "SLVT share of the synthesized netlist" make check-slvt-synth
 step "four-state run with no unknown control output after reset" make check-xprop
 step "scan shift and capture through every chain of the placed netlist" make check-scan
-step "sign-off early checks on the placed design" signoff_step build/signoff/ci_early --early build/eggshell_cpr/3_3_place.def
+step "sign-off early checks on the placed design" signoff_step signoff/eggshell_cpr.toml build/signoff/ci_early --early build/eggshell_cpr/3_3_place.def
 
 echo
 for name in "${failures[@]}"; do
