@@ -39,7 +39,7 @@ export PLATFORM_DIR NETLIST SDC SHIFT_SDC
 include checks.mk
 
 .PHONY: all synth floorplan place ci equiv-place ci-place check-place check-floorplan ir picture clean-layout FORCE
-.PHONY: cts route final views views-check route-picture signoff signoff-run signoff-checks clean-route
+.PHONY: cts route final views views-check route-picture route-picture-small signoff signoff-run signoff-checks clean-route
 
 all: place
 
@@ -149,6 +149,12 @@ route-picture: $(RESULTS_DIR)/6_final.png
 $(RESULTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.odb flow/routed_picture.tcl
 	DEF=$(RESULTS_DIR)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/routed_picture.tcl 2>&1 | tee $(RESULTS_DIR)/logs/route_picture.log
+
+# A small copy of it for the README, in 128 colours
+route-picture-small: $(RESULTS_DIR)/6_final_small.png
+
+$(RESULTS_DIR)/6_final_small.png: $(RESULTS_DIR)/6_final.png
+	convert $< -resize 480x -colors 128 -strip $@
 
 # Hand-off views
 # The timing models come from the functional constraints without their driving cells, one corner a

@@ -17,6 +17,35 @@ index 3d603d7..865ecd9 100644
  
  
  def unwrap(estimate, previous):
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 70c4969..0732c38 100755
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -55,6 +55,9 @@ def reset_core():
+     builder = LinkBuilder(source_for(setup, 13, phase=0.9, **MILD), 13, first_count=2, first_marker=200)
+     builder.send_until(4096 - 100)
+     builder.reset("core", builder.row_line[0][4096 - 101] + 1, CORE_RESET_CYCLES)
++    # The carrier phase moves while the core is in reset, so that an estimate left over from
++    # before the reset would put the unwrapped phase a quarter turn away from the model's.
++    builder.source.phase -= 0.6
+     builder.send_until(4096 + 300)
+     return builder, setup
+ 
+@@ -214,10 +217,12 @@ def buffer_full():
+ 
+ 
+ def ctrl():
+-    # Adaptation is off, so the written coefficients stay and must undo the mixer exactly.
++    # Adaptation is off, so the written coefficients stay and must undo the mixer exactly. The
++    # carrier phase leaves the last estimate on test phase 3 (341) with the rounded quotient at 0
++    # and the direction upward, so that PHASE read at the end shows the estimate's lowest bit.
+     setup = [(0x02, 0x01), (0x03, 0x0C0A), (0x04, 0xFFFFFF38), (0x05, 0xABCD0096),
+              (0x06, 0x0F000), (0x07, 0xFFFFFC00)]
+-    source = source_for(setup, 16, noise=3.0, phase=-1.1, walk=0.001,
++    source = source_for(setup, 16, noise=3.0, phase=-1.087, walk=0.001,
+                         gain=0x0F000 / 65536, cross=-1024 / 65536, dc_i=-200 / 64, dc_q=150 / 64)
+     builder = LinkBuilder(source, 16, first_count=11)
+     builder.send_rows(600)
 diff --git a/model/test_model.py b/model/test_model.py
 index 11bddb4..777eee5 100644
 --- a/model/test_model.py

@@ -126,7 +126,8 @@ max = 1200
 # Mutants
 # Only the search unit changed. The other units are the frozen design's, whose own configuration
 # draws its mutants over every module, so here they are simulated as written. The top cannot be
-# kept, so its wiring joins the draw.
+# kept, so its wiring joins the draw. The synchronizers and test multiplexers stand only inside
+# kept units, so they need no entry.
 [[mutants.keep]]
 module = "cpr_bps_rotate"
 reason = "unchanged from the frozen design"
@@ -184,23 +185,11 @@ module = "cpr_reset_ctrl"
 reason = "unchanged from the frozen design"
 
 [[mutants.keep]]
-module = "cpr_reset_sync"
-reason = "unchanged from the frozen design"
-
-[[mutants.keep]]
 module = "cpr_slicer"
 reason = "unchanged from the frozen design"
 
 [[mutants.keep]]
 module = "cpr_symbol_delay"
-reason = "unchanged from the frozen design"
-
-[[mutants.keep]]
-module = "cpr_sync"
-reason = "unchanged from the frozen design"
-
-[[mutants.keep]]
-module = "cpr_test_mux"
 reason = "unchanged from the frozen design"
 
 # Hand-off views of the ECO's layout (views/README.rst)
