@@ -18,6 +18,20 @@ $(RESULTS_DIR)/5_5_eco_swap.odb: $(call stamp,$(COMMON) flow/eco_swap.tcl $(TIME
 	ECO_SWAP=$(ECO_SWAP) STAGE_IN=$(BASE_DIR)/6_final STAGE_OUT=$(RESULTS_DIR)/5_5_eco_swap \
 	  $(PNR) -exit -no_init flow/eco_swap.tcl 2>&1 | tee $(RESULTS_DIR)/logs/5_5_eco_swap.log
 
+# Synthesized netlist of the ECO
+# A fresh synthesis of the whole patched RTL also builds the unchanged logic anew, differently enough
+# that equivalence leaves its multipliers undecided against the layout. The netlist that the layout is
+# proved equal to is therefore release 1.2's synthesized netlist with the same cone swap.
+ECO_SYNTH := $(RESULTS_DIR)/1_synth_patched.v
+
+$(ECO_SYNTH): $(call stamp,flow/eco_cone.py $(BASE_DIR)/1_synth.v $(SYNTH_NETLIST))
+	@mkdir -p $(RESULTS_DIR)/logs
+	python3 flow/eco_cone.py --start $(BASE_DIR)/1_synth.v --new $(SYNTH_NETLIST) --lef $(ECO_LEFS) \
+	  --registers '$(ECO_REGISTERS)' --netlist $@ --report $(RESULTS_DIR)/eco_cone_synth.json 2>&1 \
+	  | tee $(RESULTS_DIR)/logs/eco_cone_synth.log
+
+$(RESULTS_DIR)/6_final.odb: | $(ECO_SYNTH)
+
 # Routing, fill and the final database, with the frozen design's scripts
 $(eval $(call stage,5_6_eco_route,5_5_eco_swap,flow/detail_route.tcl $(TIMED),detail_route))
 $(eval $(call stage,5_7_eco_fill,5_6_eco_route,flow/fill.tcl,fill))

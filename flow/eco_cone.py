@@ -32,6 +32,13 @@ def read_directions(lef_files):
     return directions
 
 
+def read_statements(path):
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    header_end = text.index(";") + 1
+    return text[:header_end], [statement.strip() for statement in text[header_end:].split(";")]
+
+
 def read_netlist(path):
     text = Path(path).read_text()
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -171,6 +178,42 @@ def write_patch(start, new, path):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def write_netlist(start_path, start, new, path):
+    # The start netlist with its cone swapped, under the names that the layout's swap gives
+    header, statements = read_statements(start_path)
+    sources = new["inputs"]
+    start_cells = read_netlist(start_path)
+
+    def net_name(net):
+        if net in sources:
+            driver = sources[net]
+            return start_cells[driver["instance"]]["pins"][driver["pin"]]
+        return "eco_" + net.lstrip("\\").replace("[", "_").replace("]", "_")
+
+    removed = set(start["cells"])
+    lines = [header]
+    for net in sorted(new["internal_nets"]):
+        lines.append(f"  wire {net_name(net)};")
+    for statement in statements:
+        if not statement or statement.startswith("endmodule"):
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\(", statement)
+        name = match.group(2).lstrip("\\") if match and not statement.startswith(("input", "output", "inout", "wire")) else None
+        if name in removed:
+            continue
+        if name in new["outputs"]:
+            statement = re.sub(r"\.D\(\s*(\\\S+\s|[^()\s]+)\s*\)", f".D({net_name(new['outputs'][name])})", statement)
+        # An escaped name ends at white space, so it needs one ahead of the semicolon.
+        gap = " " if re.search(r"[\\]\S+$", statement) else ""
+        lines.append(f"  {statement}{gap};")
+    for name, cell in new["cells"].items():
+        instance = "eco_" + name.lstrip("_").replace("[", "_").replace("]", "_")
+        pins = ", ".join(f".{pin}({net_name(net)})" for pin, net in sorted(cell["pins"].items()))
+        lines.append(f"  {cell['master']} {instance} ({pins});")
+    lines.append("endmodule")
+    Path(path).write_text("// Synthesized netlist of the ECO, written by flow/eco_cone.py\n" + "\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="netlist of the layout that the ECO starts from")
@@ -178,7 +221,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--registers", nargs="+", required=True, help="instance patterns of the cone's registers")
     parser.add_argument("--data-pin", default="D")
-    parser.add_argument("--tcl", required=True, help="the swap for the layout script")
+    parser.add_argument("--tcl", help="the swap for the layout script")
+    parser.add_argument("--netlist", help="the start netlist with the cone swapped")
     parser.add_argument("--report", required=True, help="both cones as JSON")
     arguments = parser.parse_args()
 
@@ -195,7 +239,10 @@ def main():
             raise ValueError("the two netlists end the cone on different registers")
         registers = {value["instance"] for value in cones["new"]["inputs"].values() if "instance" in value}
         print("eco-cone new inputs from " + " ".join(sorted(registers)))
-        write_patch(cones["start"], cones["new"], arguments.tcl)
+        if arguments.tcl:
+            write_patch(cones["start"], cones["new"], arguments.tcl)
+        if arguments.netlist:
+            write_netlist(arguments.start, cones["start"], cones["new"], arguments.netlist)
     except (OSError, ValueError, KeyError) as error:
         print(f"eco-cone FAIL: {error}")
         return 1

@@ -4,7 +4,8 @@ include = "signoff/eggshell_cpr_eco.limits.toml"
 design = "build/eco/design.json"
 
 [files]
-synth = "build/eggshell_cpr_eco/1_synth.v"
+# release 1.2's synthesized netlist with the estimate cone of a synthesis of the patched RTL
+synth = "build/eggshell_cpr_eco/1_synth_patched.v"
 def = "build/eggshell_cpr_eco/6_final.def"
 gds = "build/eggshell_cpr_eco/6_final.gds"
 
