@@ -18,3 +18,22 @@ eggshell_cpr,setup_slack_ns,0.024603
 eggshell_cpr,synth_cells,47478
 eggshell_cpr,timed_endpoints,38156
 eggshell_cpr,wire_length_um,257309
+eggshell_cpr_eco,bench_cycles,10176
+eggshell_cpr_eco,bench_max_loop_cycles,31
+eggshell_cpr_eco,bench_symbols_per_cycle,3.926
+eggshell_cpr_eco,bench_symbols_per_valid_cycle,4
+eggshell_cpr_eco,bench_traffic_end_ns,9352
+eggshell_cpr_eco,bench_traffic_start_ns,219
+eggshell_cpr_eco,cell_area_um2,8230.7
+eggshell_cpr_eco,core_area_um2,18097.4
+eggshell_cpr_eco,die_area_um2,18923.7
+eggshell_cpr_eco,excepted_endpoints,4178
+eggshell_cpr_eco,exceptions,20
+eggshell_cpr_eco,hold_slack_ns,0.009696
+eggshell_cpr_eco,max_delays_ns,0.8
+eggshell_cpr_eco,period_ns,0.909
+eggshell_cpr_eco,power_mw,110.44
+eggshell_cpr_eco,setup_slack_ns,0.029377
+eggshell_cpr_eco,synth_cells,47652
+eggshell_cpr_eco,timed_endpoints,38156
+eggshell_cpr_eco,wire_length_um,259759
