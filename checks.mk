@@ -17,7 +17,7 @@ ROUTED_STAGE ?= $(basename $(lastword $(sort $(wildcard $(RESULTS_DIR)/5_[2-9]_*
 
 OWN_CHECKS := check-scan check-xprop check-slvt check-gray check-clocks check-outline
 
-.PHONY: own-checks $(OWN_CHECKS) check-slvt-synth clock-tree-report
+.PHONY: own-checks $(OWN_CHECKS) check-slvt-synth clock-tree-report cone-paths
 
 SIGNOFF_CHECKS += own-checks
 
@@ -88,6 +88,10 @@ check-clocks: | $(CHECKS_DIR)
 # registers and to every memory
 clock-tree-report: | $(CHECKS_DIR)
 	$(call corner_check,clock_tree,report_clock_tree)
+
+# Worst paths into the search unit's estimate registers, which the ECO of release 1.3 changes
+cone-paths: | $(CHECKS_DIR)
+	$(call corner_check,cone_paths,report_cone)
 
 # Outline, utilization and layers
 # The floorplan check of the flow covers the outline, the starting utilization and signal wires on
