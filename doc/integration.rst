@@ -7,7 +7,9 @@ the two share nothing inside the block.
 
 The figures on this page come from the routed layout built from commit
 324317a by ``make final`` (called *the layout* below), unless another run
-is named. A clean rebuild of a later commit gives the same layout as long
+is named. Release 1.3 changes only the search unit's interpolation, as a
+functional ECO on that layout (section Release 1.3 below), and every figure
+here holds for it too unless that section says otherwise. A clean rebuild of a later commit gives the same layout as long
 as the RTL, constraints and flow scripts are unchanged, and the release
 record states whether it did.
 
@@ -220,7 +222,33 @@ Views
 -----
 
 The abstract and the timing models at SS and FF are committed in
-``views/``, and ``make views`` builds them with the GDS, the final netlist,
-the parasitics and an SDC for each mode at each corner. *Hand-off views* (in ``views/``)
+``views/`` (release 1.2) and ``views/eco/`` (release 1.3), and
+``make views`` and ``make ECO=1 views`` build them with the GDS, the final
+netlist, the parasitics and an SDC for each mode at each corner. *Hand-off views* (in ``views/``)
 describes each file and what a chip's timer needs to read them, and
 ``make views-check`` reads them back as a chip would.
+
+Release 1.3
+-----------
+
+Release 1.3 rounds the phase interpolation of the search unit (*Eggshell-CPR
+plan*, section Window and search), where release 1.2 floors it. The ports,
+pins, outline, clocks, resets, latency and every interface timing are
+unchanged, and so are the LEF abstract and the scan chains. At the ports
+the change shows in two places:
+
+- The rounded offset is larger than the floored one by 0, 1, 4 or 5
+  binary units (in 25%, 25%, 47% and 3% of all pairs N <= D < 1200 at 9
+  test phases), always away from the best test phase. The derotation
+  follows, so the soft values in ``sym_out_data`` change. In the ten
+  testbench streams that release 1.3 plays unchanged, about half of the
+  soft values differ from release 1.2's and no label does. Both figures
+  are printed by ``python3 scripts/tracking_table.py`` after
+  ``make eco-source``.
+- PHASE reads the rounded estimate, unwrapped, so it differs from release
+  1.2's by the same amounts for the same stream.
+
+Its timing models differ from release 1.2's by a fraction of a ps on the
+port arcs, and a chip that takes release 1.3 should read the views in
+``views/eco/`` and the rest of the hand-off from ``build/eggshell_cpr_eco/views``.
+

@@ -579,6 +579,51 @@ which check its parts against independent references and run first in CI.
 A failing test that is listed as a known miss is printed with its reason and
 does not fail the script. Any other failure does.
 
+Release 1.3 and its ECO
+-----------------------
+
+Release 1.3 rounds the interpolation (*Eggshell-CPR plan*, section Window
+and search) and is built as a functional ECO. The frozen model, cases and
+testbench stay as release 1.2 has them, and ``make eco-source`` applies the
+patches under ``eco/`` to a copy in ``build/eco``, whose model then
+generates that copy's cases. Everything above holds for the copy too, with
+these changes:
+
+- The model's ``interpolate`` follows the rounded rule, its tracking tests
+  run at the design's 9 test phases (and at 8 as an extra test), and
+  ``test_interpolation`` checks the rule against hand-worked windows and a
+  bit-serial division with a round bit.
+- Two cases differ. In ``reset_core`` the carrier phase moves by -0.6 rad
+  while the core is in reset, so that an estimate left from before the
+  reset would put the unwrapped phase a quarter turn off. In ``ctrl`` the
+  carrier phase is -1.087 rad in place of -1.1, which leaves the last
+  estimate on test phase 3 (341) with q = 0 and the direction upward, so
+  that PHASE read at the end shows the estimate's lowest bit.
+- The search unit gets a testbench of its own, ``cpr_bps_search_tb``, at
+  9 test phases. ``model/gen_search_cases.py`` writes its vectors with the
+  expected estimates from the model's ``interpolate``, which it checks
+  against a second copy of the rule on every vector. Its 15 cases (8,428
+  cycles, 7,382 estimates) hold the directed windows: every sum equal
+  (D = 0), N = D in both directions (q = 16), every exact tie of
+  ``32 N / D`` at six denominators, windows just either side of a tie, the
+  largest offset in each direction and the wrap below 0, argmin ties,
+  equal neighbours, sums of 4095 and small denominators, then stalls,
+  resets and random windows.
+
+``make ECO=1 check-search-unit`` runs that testbench on the patched unit,
+then on 22 deliberately broken copies of it (``eco/mutants``), each of
+which must fail, and reports the unit's coverage from a Verilator run. Among
+the broken copies are the round bit stuck at 0, q capped at 15, the ``+ 8``
+left out, ties rounded down, the zero-denominator override lost, a carry
+or borrow ignored, the low bit of the upward estimates stuck at 0, and the
+stage flags and stall gate faults that the sign-off draw left alive (see
+below). The frozen 1.2 unit fails the same testbench with 5,818 differing
+outputs in 8,428 cycles, which is how the check was seen to fail.
+
+The ECO's sign-off configuration draws its mutants in the search unit
+alone, because the other units are release 1.2's. Every unit but the top
+is kept as written there. Its figures are in the ECO's run record.
+
 Known weaknesses and misses
 ---------------------------
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Noiseless tracking error of the floored (release 1.2) and rounded (release 1.3) interpolation."""
+"""Floored (release 1.2) against rounded (release 1.3) interpolation: tracking error, offsets and outputs."""
 
 import argparse
 import importlib.util
 import math
+import os
 import sys
+from collections import Counter
 
 sys.dont_write_bytecode = True
 
@@ -36,6 +38,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floored", default="model", help="model folder of release 1.2")
     parser.add_argument("--rounded", default="build/eco/model", help="model folder of release 1.3 (make eco-source)")
+    parser.add_argument("--floored-cases", default="tests/cases", help="cases of release 1.2")
+    parser.add_argument("--rounded-cases", default="build/eco/tests/cases", help="cases of release 1.3")
     args = parser.parse_args()
 
     models = {"floored (1.2)": load(args.floored, "floored"), "rounded (1.3)": load(args.rounded, "rounded")}
@@ -53,6 +57,37 @@ def main():
                 estimates_over = sum(abs(e) > FINE_STEP for e in flat)
                 print(f"{test_phases:>6} {name:>10} {rule:>14} {worst:>6} {worst / FINE_STEP:>5.2f} {mean:>+6.2f}"
                       f" {100 * offsets_over / len(errors):>15.1f}% {100 * estimates_over / len(flat):>17.2f}%")
+
+    # Offsets of the two rules over every pair N <= D < 1200 at 9 test phases
+    half_step = 57
+    differences = Counter()
+    for denominator in range(1, 1200):
+        for numerator in range(denominator + 1):
+            floored = min(16 * numerator // denominator, 15) * half_step >> 4
+            rounded = ((32 * numerator + denominator) // (2 * denominator) * half_step + 8) >> 4
+            differences[rounded - floored] += 1
+    pairs = sum(differences.values())
+    print("\nrounded offset minus floored offset, N <= D < 1200, H = 57")
+    for difference in sorted(differences):
+        print(f"{difference:>3} units {100 * differences[difference] / pairs:5.1f}%")
+
+    # Expected outputs of the two sets of cases, symbol by symbol
+    print(f"\n{'case':>12} {'symbols':>8} {'labels differ':>14} {'soft differ':>12}")
+    for case in sorted(os.listdir(args.floored_cases)):
+        floored_file = os.path.join(args.floored_cases, case, "expected.hex")
+        rounded_file = os.path.join(args.rounded_cases, case, "expected.hex")
+        if not os.path.isfile(floored_file):
+            continue
+        symbols = labels = soft = 0
+        with open(floored_file) as first, open(rounded_file) as second:
+            for line_a, line_b in zip(first, second):
+                word_a, word_b = int(line_a, 16), int(line_b, 16)
+                for j in range(4):
+                    symbol_a, symbol_b = (word_a >> (24 * j)) & 0xFFFFFF, (word_b >> (24 * j)) & 0xFFFFFF
+                    symbols += 1
+                    labels += (symbol_a & 0x3F) != (symbol_b & 0x3F)
+                    soft += (symbol_a >> 6) != (symbol_b >> 6)
+        print(f"{case:>12} {symbols:>8} {labels:>14} {soft:>12}")
     return 0
 
 
