@@ -881,3 +881,25 @@ buffer sent with the wrong history (a8e04a0). With the fixed outline the
 netlist after these changes starts at 51.1% utilization (floorplan log of
 the clean rebuild of 419839d).
 
+
+Changes after release 1.2
+-------------------------
+
+Release 1.2 froze the RTL, model, cases, testbench, constraints and flow
+scripts. A later functional change is made as an ECO on release 1.2's
+routed database, so that ``make`` still rebuilds that layout byte for
+byte. The change's RTL, model, case and testbench edits are patches under
+``eco/``, which ``make eco-source`` applies to a copy in ``build/eco``. With
+``ECO=1`` the flow synthesizes the patched RTL, takes the logic cone in
+front of the changed registers from both netlists, swaps it on the routed
+database with every other cell locked and held against sizing, repairs
+timing on the new cells alone, and routes, fills and finishes the
+database with the frozen scripts. The ECO has its own sign-off
+configuration with the block's limits, a frozen table against release
+1.2's routed database, and its planned size as goals.
+
+Release 1.3 is the first such change: the rounded interpolation of
+section Window and search. Its cone is the fan-in of the estimate
+registers ``est[9:0]`` of the search unit back to the stage-15 registers,
+so no register is added and the clock tree, scan chains, pins and supply
+grid stay as they are.
