@@ -7,7 +7,9 @@ WNS and TNS are for ``core_clk`` (the lane clocks have over 1 ns of slack in
 every run so far), hold is the worst hold slack of any clock. The figures
 that sign-off compares in later runs are in ``signoff.csv``, which
 ``signoff run signoff/eggshell_cpr.toml --record`` wrote last in the
-fourth whole run, and the fifth and sixth whole runs held them. Overflow is the global router's, and DRC is the router's
+fourth whole run, and the fifth and sixth whole runs held them. The ECO's
+rows there come from a ``--record`` run of ``signoff/eggshell_cpr_eco.toml``
+on the layout of a6bb032. Overflow is the global router's, and DRC is the router's
 marker count.
 
 .. list-table::
@@ -203,3 +205,43 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 56,661
      - 8,282.1
+   * - ECO swap trial, first stage-16 structure, no repair (*Rounded interpolation as a functional ECO*)
+     - before 3f70577, RTL not kept
+     - ECO cone swap, global route
+     - -160.6
+     - -683.7
+     - +11.0
+     - 3 edges over the adjusted capacity, as in release 1.2
+     -
+     - 56,818
+     - 8,299.4
+   * - ECO swap with repair on the new cells, final stage-16 structure (*Rounded interpolation as a functional ECO*)
+     - a6bb032
+     - ECO cone swap, global route
+     - +19.4
+     - 0
+     - +11.0
+     - 3 edges over the adjusted capacity, as in release 1.2
+     -
+     - 56,975
+     - 8,313.8
+   * - ECO whole sign-off trial (*Rounded interpolation as a functional ECO*)
+     - 4a502fe, on the layout of a6bb032
+     - GDS, whole ECO sign-off: failed equivalence (fresh synthesis), mutants, rebuilt and record
+     - +29.4 (sign-off, worst mode and corner)
+     - 0
+     - +9.7
+     -
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,975
+     - 8,313.8
+   * - make signoff, clean checkout, release 1.2 and the ECO of release 1.3 (*Rounded interpolation as a functional ECO*)
+     - 71e35c2
+     - both layouts to GDS, views, both whole sign-offs (PASS, OPEN on the ECO's mutants), own checks on both
+     - +29.4 (ECO, sign-off, worst mode and corner)
+     - 0
+     - +9.7
+     - 3 edges over the adjusted capacity, as in release 1.2
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,975
+     - 8,313.8
