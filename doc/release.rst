@@ -1,51 +1,55 @@
-Eggshell-CPR release 1.2
+Eggshell-CPR release 1.3
 ========================
 
-Release 1.2, commit d8c707e, hands over one routed ``eggshell_cpr``, the
+Release 1.3 hands over one routed ``eggshell_cpr``, the
 IQ-correcting carrier phase recovery block of the 60 GHz backhaul
 receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
-and 14 SRAM macros. The block is signed off. Its layout was first built
-by a clean checkout of 7d37eb4 (run record *Sixth whole sign-off*), and
-a clean checkout of this release builds the same routed DEF.
+and 14 SRAM macros. It is release 1.2 with a rounded phase interpolation,
+made as a functional ECO on release 1.2's routed database. It is not
+signed off: its sign-off ends in SIGNOFF OPEN on one item, a fault of the
+sign-off command's mutant proof, for which the project's own search unit
+testbench stands in. Every other check and every own check passed.
+Release 1.3 is the commit that adds these notes, and *Release runs* in
+``runs/`` names it.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-Release 1.1 missed one of the specification's targets, which no check of
-the project measured then: 80 ps of skew in each domain, for ``scan_clk``.
-In the shift mode that clock reaches every register and memory through the
-five clock switches, and on the 1.1 layout it spread over 202.8 ps at SS
-and 114.8 ps at FF. The registers behind the core switch came 110 to
-200 ps after those behind the lane switches, because the switches' scan
-gates stayed where placement had put them, one of them 70 um from its
-switch, and one BUFx4 at the pin drove all five (run record *scan_clk
-skew in shift*).
+Release 1.2 interpolated between the best test phase and its neighbour
+with two floors, ``q = min(floor(16 N / D), 15)`` and ``(q H) >> 4``, which
+pulled every estimate toward the best test phase by up to 4.6 binary units
+(*Eggshell-CPR plan*, section Window and search). Release 1.3 rounds both,
+``q = round(16 N / D)`` with ties up (0 to 16) and ``(q H + 8) >> 4``,
+which bounds that error at 2.3 units.
 
-- ``make check-clocks`` now also measures ``scan_clk`` with the shift
-  constraints at SS and FF, over every register and memory clock pin that
-  it reaches, and fails above 80 ps.
-- The clock tree stage sets each scan gate beside its switch's OR gate,
-  gives ``scan_clk`` a BUFx16f root at its pin, and feeds each lane
-  switch's scan gate through a chain of 3 to 6 BUFx4 whose length is chosen
-  from the arrivals at SS and FF. ``scan_clk`` now spreads over 62.9 ps at
-  SS and 29.8 ps at FF; its insertion fell from 421.5 to 339.1 ps at SS.
-- The hold repair margin is 11 ps instead of 10, which keeps the routed
-  worst hold at FF above release 1.1's.
-- The write pointers of the elastic buffers lost the hold buffers that the
-  unbalanced shift clock had needed, and the read pointers gained some:
-  the Gray pointers' worst delay fell from 458.5 to 200.2 ps at SS and
-  their worst skew rose from 7.6 to 24.3 ps, against 800 and 300 ps.
-- The RTL, outline, pins and functional clock trees are as they were
-  (``core_clk`` insertion 302.6 ps at SS in both). The two timing models
-  are rebuilt; the LEF abstract is byte for byte that of 1.1.
+- In the model's noiseless tracking test at the design's 9 test phases the
+  worst error fell from 7 to 5 binary units for QPSK and from 8 to 4 for
+  16-QAM, and the share of offsets beyond one fine step from 19.1% to 0.8%
+  and from 11.9% to 0 (run record *Rounded interpolation as a functional
+  ECO*).
+- Stage 16 of the search unit compares eight times the stage-15 remainder
+  with D, 3D, 5D and 7D at once and selects one of the estimates formed
+  beside the comparisons. No register was added, the latency is unchanged,
+  and PHASE reads the rounded estimate.
+- The change is a cone swap on release 1.2's routed database: 150 cells
+  out, 464 in (323 from synthesis and 141 from timing repair), none moved
+  or resized, 713 nets rerouted, with the clock tree, scan chains, pins and
+  supply grid untouched. Setup slack at SS is +29.4 ps (+29.6 in 1.2) and
+  hold at FF +9.7 ps as before.
+- ``make`` still rebuilds release 1.2's routed DEF byte for byte. The ECO
+  is built by ``make ECO=1``, from the patches in ``eco/``.
+- The ECO's model, cases and testbench differ from release 1.2's as listed
+  in *Eggshell-CPR verification*, section Release 1.3 and its ECO, among
+  them a testbench of the search unit with 22 deliberately broken copies.
 
 Views
 -----
 
-``make views`` builds every view from a clean checkout, into
-``build/eggshell_cpr/views``. The abstract and the two timing models are
-also committed in ``views/``, and sign-off's rebuilt check proves the
-committed copies equal to the ones built. *Hand-off views* (in ``views/``) says how
+``make ECO=1 views`` builds every view of release 1.3 from a clean
+checkout, into ``build/eggshell_cpr_eco/views``. The abstract and the two
+timing models are also committed in ``views/eco/``, and sign-off's rebuilt
+check proves the committed copies equal to the ones built. The abstract is
+release 1.2's byte for byte. *Hand-off views* (in ``views/``) says how
 each file is made and what a chip's timer needs to read them.
 
 .. list-table::
@@ -76,27 +80,53 @@ insertion delays for the chip are in *Integration notes*.
 Sign-off
 --------
 
-``make signoff`` on a clean checkout of 7d37eb4, which holds the new
-``scan_clk`` feeds and models, ended in SIGNOFF PASS with every one of the
-project's own checks passing, ``scan_clk`` among them (run record *Sixth
-whole sign-off*), and the README's table of targets comes from it. The
-figures that sign-off records were written by the fourth whole sign-off
-(419839d) and held, within the command's 2%, in the fifth and sixth. The
-release bars on a clean checkout of the release are in *Release runs*.
+``make signoff`` on a clean checkout of 71e35c2 rebuilt release 1.2's
+layout byte for byte and the ECO on it, and ran both sign-offs and every
+own check on both layouts (run record *Rounded interpolation as a
+functional ECO*). Release 1.2's configuration ended in SIGNOFF PASS (30
+passed). The ECO's ended in SIGNOFF OPEN, with 30 checks passed and its
+mutants check open on the control bar (12 of 20 against 14), listed with
+the reason ``tool:`` in ``signoff/pending``. Every own check passed on both
+layouts, among them ``scan_clk`` in shift, the search unit testbench and
+``views-check`` on the ECO's views. The figures that sign-off records for
+the ECO were written by a ``--record`` run of the ECO's configuration on
+the same layout and held in the clean run. The release bars on a clean
+checkout of the release are in *Release runs*, where the ECO's cannot pass
+while that item is open.
 
 Acceptance
 ----------
 
 Both results that the specification asks for are in the run record
-*Acceptance results*: the Gray pointer buses at SS and FF on the final
-layout with extracted parasitics, and the ``skew_ppm`` bench run with 8
-blocks of lane skew and +/-200 ppm on every lane, on the RTL and on the
-final netlist.
+*Acceptance results* for release 1.2: the Gray pointer buses at SS and FF
+on the final layout with extracted parasitics, and the ``skew_ppm`` bench
+run with 8 blocks of lane skew and +/-200 ppm on every lane, on the RTL and
+on the final netlist. For release 1.3, ``make ECO=1 check-gray`` gives the
+same figures on the ECO's layout, and the ECO's sign-off ran ``skew_ppm``
+with every other bench run on its patched RTL, its synthesized netlist and
+its final netlist.
 
 Open items and weaknesses
 -------------------------
 
 These stand at this release.
+
+- The ECO's sign-off ends in SIGNOFF OPEN on one item: its mutants check
+  caught 12 of the 20 control mutants drawn in the search unit, against 14.
+  Eight survivors are the unit's stage flags stuck at 1 or reset to 1 and
+  its stall gate without the reset term, which change no output that we
+  could find because every reset flushes the search pipeline with zero
+  window sums. The command's proof leaves them undecided, so the item
+  stands in ``signoff/pending`` as a fault of the command, and the search
+  unit testbench (``make ECO=1 check-search-unit``) catches its own copies
+  of these faults.
+- A drawn mutant in the new logic, bit 0 of an upward estimate stuck at 0,
+  survives the block testbench, which sees the estimate's two low bits
+  only through PHASE at the end of each run. The search unit testbench
+  catches that fault for every count.
+- The reference model's one-fine-step tracking test still fails on QPSK at
+  9 test phases (5 binary units at 4 of 512 offsets), because of the 2-bit
+  shift of the QPSK distance. It stays a listed miss.
 
 - The models are set against flat timing on 12 ports only. On those, the
   largest difference is 0.7 ps, on output arcs at SS, where a model gives
@@ -129,5 +159,42 @@ These stand at this release.
   apart could miss it with the same chains, and ``make check-clocks``
   would then fail.
 - The design and bench weaknesses listed in *Eggshell-CPR verification*,
-  section Known weaknesses and misses, among them the reference model's
-  one listed miss (interpolation error up to 1.5 fine steps).
+  section Known weaknesses and misses.
+
+Release 1.2
+-----------
+
+Release 1.2 (d8c707e) was signed off: ``make signoff`` on a clean checkout
+of 7d37eb4 ended in SIGNOFF PASS with every own check passing (run record
+*Sixth whole sign-off*).
+
+Its changes from release 1.1:
+
+Release 1.1 missed one of the specification's targets, which no check of
+the project measured then: 80 ps of skew in each domain, for ``scan_clk``.
+In the shift mode that clock reaches every register and memory through the
+five clock switches, and on the 1.1 layout it spread over 202.8 ps at SS
+and 114.8 ps at FF. The registers behind the core switch came 110 to
+200 ps after those behind the lane switches, because the switches' scan
+gates stayed where placement had put them, one of them 70 um from its
+switch, and one BUFx4 at the pin drove all five (run record *scan_clk
+skew in shift*).
+
+- ``make check-clocks`` now also measures ``scan_clk`` with the shift
+  constraints at SS and FF, over every register and memory clock pin that
+  it reaches, and fails above 80 ps.
+- The clock tree stage sets each scan gate beside its switch's OR gate,
+  gives ``scan_clk`` a BUFx16f root at its pin, and feeds each lane
+  switch's scan gate through a chain of 3 to 6 BUFx4 whose length is chosen
+  from the arrivals at SS and FF. ``scan_clk`` now spreads over 62.9 ps at
+  SS and 29.8 ps at FF; its insertion fell from 421.5 to 339.1 ps at SS.
+- The hold repair margin is 11 ps instead of 10, which keeps the routed
+  worst hold at FF above release 1.1's.
+- The write pointers of the elastic buffers lost the hold buffers that the
+  unbalanced shift clock had needed, and the read pointers gained some:
+  the Gray pointers' worst delay fell from 458.5 to 200.2 ps at SS and
+  their worst skew rose from 7.6 to 24.3 ps, against 800 and 300 ps.
+- The RTL, outline, pins and functional clock trees are as they were
+  (``core_clk`` insertion 302.6 ps at SS in both). The two timing models
+  are rebuilt; the LEF abstract is byte for byte that of 1.1.
+
