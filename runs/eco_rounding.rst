@@ -11,8 +11,8 @@ and flow scripts are those of release 1.2, and ``make`` still rebuilds
 release 1.2's layout.
 
 Unless another run is named, the figures come from ``make signoff`` on a
-clean checkout of 71e35c2 with an empty HOME, which rebuilt release 1.2's layout and the
-ECO and ran both sign-offs and every own check (*Whole sign-off of release
+clean checkout of 71e35c2 with an empty HOME, which rebuilt release 1.2's
+layout and the ECO and ran both sign-offs and every own check (*Whole sign-off of release
 1.3* below).
 
 Tracking error
@@ -61,10 +61,10 @@ The cone
 data pins of ``u_bps_search.est[9:0]``, back to registers, memories and
 clock gates, keeping only cells whose every load is in the cone or at those
 pins. In release 1.2's final netlist this gives 150 cells and 160 nets, fed
-by 43 nets. Thirty-eight of them are outputs of the stage-15 registers
+by 43 nets. Thirty-four of them are outputs of the stage-15 registers
 (``best_phase``, ``denominator``, ``remainder_15``, ``quotient_high``,
-``downward`` and ``flat``), and five are inverters and repair buffers on
-those outputs that also drive other loads and therefore stay. In the
+``downward`` and ``flat``), and nine come from inverters and repair
+buffers on such outputs that also drive other loads and therefore stay. In the
 synthesis of the patched RTL the cone has 323 cells and 370 nets and reads
 the same 38 register outputs, so no register is added and the scan chains
 stay as they are.
@@ -146,10 +146,12 @@ tree.
 Before and after
 ----------------
 
-Release 1.2 from its release run (*Release runs*), release 1.3 from the
-whole sign-off of the ECO. Slack is sign-off's worst in each mode and
-corner. The cone rows are ``make cone-paths`` (functional constraints,
-extracted parasitics) on each layout.
+Both columns come from the clean ``make signoff`` of 71e35c2, whose
+release 1.2 figures equal those of release 1.2's own release run. Slack is
+sign-off's worst in each mode and corner. The rows on ``est`` are
+``make cone-paths`` and ``make ECO=1 cone-paths`` (functional constraints,
+extracted parasitics), run on builds whose routed DEFs are byte for byte
+those of the clean run.
 
 .. list-table::
    :header-rows: 1
