@@ -644,6 +644,20 @@ These stand open. Figures name the run that gave them.
   sums. The model's one-fine-step test stays in as a listed miss. The
   figures and the probe behind the cause are in the plan, section Window
   and search.
+- The derotator uses the phase without its two low bits, so the block
+  testbench sees the estimate's low bits only in PHASE, read at the end of
+  each run. A mutant with bit 0 of one of the upward estimates stuck at 0
+  survives the block testbench in the ECO's sign-off draw. The search unit
+  testbench catches the same fault for every count.
+- In the ECO's sign-off configuration the mutants are drawn in the search
+  unit alone: 27 of 30 caught against 26, and 12 of 20 in control logic
+  against 14 (the clean ``make signoff`` of 71e35c2). Eight control
+  survivors are the unit's stage flags stuck at 1 or reset to 1 and its
+  stall gate enabled without the reset term. Every reset flushes the
+  search pipeline with the window's zero sums, so an early flag hands the
+  unwrap an estimate of 0 against a phase of 0, and we found no input that
+  shows them. This stands open in ``signoff/pending`` as a fault of the
+  command's proof.
 - With a DC step shift ``sd`` of 6 the DC loop hunts by about +/-2 LSB
   (standard deviation 2.3 LSB when the model runs the ``impairments``
   stream), because a DC step of up to 0.25 LSB a group meets the 28-group
