@@ -634,8 +634,10 @@ These stand open. Figures name the run that gave them.
   generator's figures), with the cross term settling at -0.08 or +0.08
   where the mixer has +0.01, because the cross term and the phase estimate
   trade against each other. At the chosen 9 test phases the generator
-  reports no wrong label in any case, but the margin against that effect
-  has not been measured.
+  prints 0.00% wrong labels in every case, which rounds away single
+  errors: a probe of its counts found one wrong label in each of
+  ``reset_lane``, ``errors`` and ``buffer_full``, with either rule. The
+  margin against that effect has not been measured.
 - Since release 1.3 the interpolation rounds q and the final shift, and
   noiseless 16-QAM at 9 test phases and both modulations at 8 stay within
   one fine step. QPSK at 9 test phases is still 5 binary units off at 4 of
