@@ -245,3 +245,13 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 56,975
      - 8,313.8
+   * - release 1.3 run, clean checkout, both configurations (*Release runs*)
+     - bdcf70f
+     - both layouts to GDS, views, release bars (PASS for release 1.2's, FAIL on the ECO's open mutants item), own checks on both
+     - +29.4 (ECO, sign-off, worst mode and corner)
+     - 0
+     - +9.7
+     - 3 edges over the adjusted capacity, as in release 1.2
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,975
+     - 8,313.8
