@@ -495,6 +495,19 @@ rounded quotient and shift (*Eggshell-CPR plan*, section Window and
 search). In release 1.2 both are floored, so its PHASE leans toward the
 best test phase.
 
+PHASE reads 0 from a core reset until the first estimate arrives. That is
+the estimate of group 0, the first group after the marker row at which the
+output starts, and its window holds only groups 0 to 4 because the stages
+ahead of group 0 score 0 (*Eggshell-CPR plan*, section Window and search).
+It is unwrapped against 0, so it reads as a signed angle from -512 to 511.
+From then on PHASE shows the unwrapped phase of group m from the second
+cycle after group m + 16 enters the datapath until the phase of group
+m + 1 replaces it. PHASE holds while no group enters. For example, with
+the lanes sending idles after the fifth data row behind that marker row
+(groups 0 to 14 entered) it reads 0, and after the sixth (groups 0 to 17)
+it reads the phase of group 1. A lane reset or a loss of alignment does
+not restart the estimates.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
