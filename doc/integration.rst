@@ -240,8 +240,9 @@ the change shows in two places:
 - The rounded offset is larger than the floored one by 0, 1, 4 or 5
   binary units (in 25%, 25%, 47% and 3% of all pairs N <= D < 1200 at 9
   test phases), always away from the best test phase. The derotation
-  follows, so the soft values in ``sym_out_data`` change. In the ten
-  testbench streams that release 1.3 plays unchanged, about half of the
+  follows, so the soft values in ``sym_out_data`` change. In the eight
+  testbench streams that release 1.3 plays unchanged (all but
+  ``reset_core``, ``ctrl``, ``qam16`` and ``qam64``), 39 to 52% of the
   soft values differ from release 1.2's and no label does. Both figures
   are printed by ``python3 scripts/tracking_table.py`` after
   ``make eco-source``.

@@ -204,7 +204,10 @@ After reset and after any loss of alignment the deskew is unaligned. It
 drops entries from each lane until the head of that lane's buffer is a
 marker entry, and once all four heads are markers it reads the marker row
 and becomes aligned. While aligned it reads one entry from every lane
-together, whenever all four buffers hold an entry.
+together, whenever all four buffers hold an entry. After each alignment it
+waits until every buffer holds 12 entries before it passes on the first
+data row, so that a later gap on one lane is covered by the entries
+already queued.
 
 Because the lanes are never more than eight blocks apart, a marker that
 waits at the head of a buffer with 24 or more entries behind it, while
@@ -503,10 +506,11 @@ It is unwrapped against 0, so it reads as a signed angle from -512 to 511.
 From then on PHASE shows the unwrapped phase of group m from the second
 cycle after group m + 16 enters the datapath until the phase of group
 m + 1 replaces it. PHASE holds while no group enters. For example, with
-the lanes sending idles after the fifth data row behind that marker row
-(groups 0 to 14 entered) it reads 0, and after the sixth (groups 0 to 17)
-it reads the phase of group 1. A lane reset or a loss of alignment does
-not restart the estimates.
+the lanes sending idles after the fifth data row behind that marker row no
+group has entered yet, since the buffers hold fewer than 12 entries, and
+PHASE reads 0. After the sixteenth data row groups 0 to 47 have entered
+and PHASE reads the phase of group 31. A lane reset or a loss of
+alignment does not restart the estimates.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

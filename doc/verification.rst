@@ -610,6 +610,41 @@ these changes:
   equal neighbours, sums of 4095 and small denominators, then stalls,
   resets and random windows.
 
+- From release 1.3.1 the block testbench reads PHASE through start-up
+  and after each core reset, in ``reset_core``, ``qpsk``, ``qam16`` and
+  ``qam64``. Every lane pauses after data rows 4, 5, 16 and 17 behind the
+  marker row at which the output starts, and PHASE is read in each pause
+  against the model's value for the groups entered by then (0, 0, and the
+  phases of groups 31 and 34). PHASE is also polled back to back from
+  before the alignment until about 100 groups have come out. A polled
+  value must be 0 while no group has come out, or else the phase of a
+  group m with G1 + 5 <= m <= G2 + 5, where G1 and G2 are the groups out
+  when the request was taken and when its response came, and m never goes
+  back. The bound follows from *Eggshell-CPR interface* (PHASE shows group
+  m from the second cycle after group m + 16 enters, and group m leaves in
+  the cycle after group m + 22 enters), with the response taking PHASE in
+  the cycle where its header is taken. The design reaches both ends of it.
+- ``reset_core`` has a second core reset, asserted after every lane has
+  sent only idles for 40 lines, so the datapath has stalled before the
+  reset begins. The carrier is set for estimates near +480 before it and
+  turned back by 570 binary units across it, and the generator checks that
+  an estimate left from before the reset would unwrap a quarter turn away
+  from the model's. The output restarts at marker row 8192.
+- ``qam16`` and ``qam64`` start with the carrier at the quarter-turn
+  ambiguity (-0.775 and +0.78 rad), where an estimate from a window of
+  fewer groups can fall on the other side.
+- For these the ECO's cases are in format 2. Words 6 and 7 of
+  ``meta.hex`` count the core resets in mid-traffic and the group phases,
+  ``resets.hex`` gives for each such reset the groups out before it, the
+  fewest that must have come out and the group phases before it, and
+  ``phases.hex`` holds the unwrapped phase of every group, one segment
+  after another. Events of kind 6 are PHASE reads in a pause, with the
+  pause's remaining lines and the expected value, and kind 7 is a poll
+  window. The model checks that every lane is idle from 24 lines before a
+  pause read until 16 lines after it, and keeps polls away from other
+  events and out of ``ctrl``, whose counter checks use the control port
+  at the same time.
+
 ``make ECO=1 check-search-unit`` runs that testbench on the patched unit,
 then on 22 deliberately broken copies of it (``eco/mutants``), each of
 which must fail, and reports the unit's coverage from a Verilator run. Among
@@ -647,19 +682,38 @@ These stand open. Figures name the run that gave them.
   figures and the probe behind the cause are in the plan, section Window
   and search.
 - The derotator uses the phase without its two low bits, so the block
-  testbench sees the estimate's low bits only in PHASE, read at the end of
-  each run. A mutant with bit 0 of one of the upward estimates stuck at 0
-  survives the block testbench in the ECO's sign-off draw. The search unit
-  testbench catches the same fault for every count.
+  testbench sees the estimate's low bits only in PHASE. Before release
+  1.3.1 it read PHASE only at the end of each run, and a mutant with bit 0
+  of the upward estimates stuck at 0 survived it. The polled reads of
+  1.3.1 catch that mutant in ``qpsk``, but only where a polled estimate
+  happens to be upward with an odd low bit. The search unit testbench
+  catches the fault for every count.
 - In the ECO's sign-off configuration the mutants are drawn in the search
-  unit alone: 27 of 30 caught against 26, and 12 of 20 in control logic
-  against 14 (the clean ``make signoff`` of 71e35c2). Eight control
-  survivors are the unit's stage flags stuck at 1 or reset to 1 and its
-  stall gate enabled without the reset term. Every reset flushes the
-  search pipeline with the window's zero sums, so an early flag hands the
-  unwrap an estimate of 0 against a phase of 0, and we found no input that
-  shows them. This stands open in ``signoff/pending`` as a fault of the
-  command's proof.
+  unit alone. Two control survivors stand (see *PHASE tests for the search
+  unit's flags* in ``runs/`` for the figures): the stage flags
+  ``valid_13`` and ``valid_15`` with a reset value of 1. A core reset
+  lasts eight cycles or more, all of which reach the search unit, so its
+  stage registers hold values of the window's zero sums when it ends, and
+  such a flag hands the unwrap one estimate of 0 against a phase of 0.
+  Probe copies of the RTL with either fault passed every run. No proof of
+  our own was made, and the command's proof leaves them undecided.
+- The stage flags stuck at 1 show only in the four advances before group
+  0's estimate, which fall in the burst after the deskew's fill. The
+  polled reads see them because those estimates, from one to four groups,
+  differ from the phases of groups 0 to 5 that the bound allows while no
+  group has come out, and ``qam16`` and ``qam64`` because the unwrap then
+  settles a quarter turn away. A stream whose short-window estimates equal
+  the full ones would hide them. Pause reads with 13 to 16 groups entered,
+  which would show them on any carrier away from 0, can't be made, since
+  after an alignment no group enters before 12 rows are queued.
+- The model leaves out the deskew's wait for 12 entries after an
+  alignment, which changes only when groups enter. In the start-up pauses
+  after data rows 4 and 5 it counts 12 and 15 groups entered where the
+  design has none, and PHASE is 0 either way.
+- The stall gate fault without the reset term shows only where a core
+  reset begins while ``advance`` is low. ``reset_core``'s second reset is
+  built for it, and ``qam16`` and ``qam64`` showed it from the random
+  start of the simulator's registers.
 - With a DC step shift ``sd`` of 6 the DC loop hunts by about +/-2 LSB
   (standard deviation 2.3 LSB when the model runs the ``impairments``
   stream), because a DC step of up to 0.25 LSB a group meets the 28-group

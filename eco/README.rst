@@ -19,10 +19,15 @@ model:
    * - ``rtl.patch``
      - stage 16 of ``cpr_bps_search``: rounded quotient and shift
    * - ``model.patch``
-     - ``interpolate`` of the reference model, its tests at 9 test phases
+     - ``interpolate`` of the reference model, its tests at 9 test phases, and
+       the cases: PHASE read in lane pauses and polled at the start and after
+       each core reset in ``reset_core``, ``qpsk``, ``qam16`` and ``qam64``, a
+       second core reset in ``reset_core`` with the lanes idle, and carriers
+       at the quarter-turn ambiguity in ``qam16`` and ``qam64``
    * - ``bench.patch``
-     - the block testbench reads the copy's cases, and the search unit gets a
-       testbench of its own with a vector generator
+     - the block testbench reads the copy's cases (format 2, with the group
+       phases and a list of core resets) and checks those PHASE reads, and the
+       search unit gets a testbench of its own with a vector generator
    * - ``mutants/``
      - deliberately broken copies of the patched search unit, each of which
        the unit testbench must catch (``make ECO=1 check-search-unit``)

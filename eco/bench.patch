@@ -492,7 +492,156 @@
 +endmodule
 --- a/tb/eggshell_cpr_tb.sv
 +++ b/tb/eggshell_cpr_tb.sv
-@@ -1001,7 +1001,7 @@
+@@ -78,11 +78,15 @@
+   logic [39:0] check_list [0:ListMax-1];
+   logic [71:0] event_list [0:ListMax-1];
+   logic [31:0] break_list [0:ListMax-1];
++  // The top bit of these two lists marks an entry that no file line has filled.
++  logic [96:0] reset_list [0:ListMax-1];
++  logic [12:0] phase_list [0:GroupsMax-1];
+   int          lane_count [4];
+   longint      lane_period_fs [4];
+   int          expected_count = 0;
+-  int          pre_reset_count = 0;
+-  int          pre_reset_least = 0;
++  int          reset_count = 0;
++  int          phase_count = 0;
++  int          core_resets_done = 0;
+   int          setup_count = 0;
+   int          check_count = 0;
+   int          event_count = 0;
+@@ -445,12 +449,18 @@
+       flush_control();
+     end
+     if (core_in_reset && core_reset_midrun && core_reset_age == SettleCycles) begin
+-      if (expected_next < pre_reset_least)
+-        fail($sformatf("only %0d groups came out before the core reset, the case asks for %0d", expected_next, pre_reset_least));
+-      if (expected_next > pre_reset_count)
+-        fail("more groups before the core reset than the model lists");
+-      expected_next = pre_reset_count;
+-      expected_limit = expected_count;
++      if (core_resets_done >= reset_count) begin
++        fail($sformatf("core reset %0d in mid-traffic, the case lists %0d", core_resets_done + 1, reset_count));
++      end else begin
++        if (expected_next < int'(reset_list[core_resets_done][63:32]))
++          fail($sformatf("only %0d groups came out before core reset %0d, the case asks for %0d", expected_next,
++                         core_resets_done, reset_list[core_resets_done][63:32]));
++        if (expected_next > int'(reset_list[core_resets_done][95:64]))
++          fail($sformatf("more groups before core reset %0d than the model lists", core_resets_done));
++        expected_next = int'(reset_list[core_resets_done][95:64]);
++      end
++      core_resets_done++;
++      expected_limit = (core_resets_done < reset_count) ? int'(reset_list[core_resets_done][95:64]) : expected_count;
+       loop_pulses.delete();
+       groups_out = 0;
+     end
+@@ -846,6 +856,94 @@
+     end
+   endtask
+ 
++  // PHASE in pauses and polled
++  // A poll read taken with G1 groups out and answered with G2 out shows group m with
++  // G1 + 5 <= m <= G2 + 5, or 0 (m = -1) while no group has come out. PHASE shows group m
++  // from the second cycle after group m + 16 enters, group m leaves in the cycle after
++  // group m + 22 enters, and the response takes PHASE in the cycle where its header is taken.
++  localparam int PhaseLeadGroups = 5;
++  localparam int PollReports = 5;
++
++  int pause_reads = 0;
++  int poll_reads = 0;
++  int poll_nonzero = 0;
++  int poll_misses = 0;
++  int poll_lead_min = GroupsMax;
++  int poll_lag_max = -GroupsMax;
++
++  function automatic bit lanes_reached(int line);
++    for (int k = 0; k < 4; k++)
++      if (int'(lane_driven[k]) < line) return 1'b0;
++    return 1'b1;
++  endfunction
++
++  // The read must be answered before any lane leaves its pause.
++  task automatic pause_read(input int trigger, input int quiet, input logic [11:0] expected);
++    logic [31:0] value;
++    wait (int'(lane_driven[0]) >= trigger && int'(lane_driven[1]) >= trigger && int'(lane_driven[2]) >= trigger
++          && int'(lane_driven[3]) >= trigger);
++    read_register(RegPhase, value);
++    pause_reads++;
++    for (int k = 0; k < 4; k++) begin
++      if (int'(lane_driven[k]) >= trigger + quiet)
++        fail($sformatf("PHASE read in the pause at line %0d answered with lane %0d at line %0d, after the pause",
++                       trigger, k, lane_driven[k]));
++    end
++    if (value !== {20'h0, expected})
++      fail($sformatf("PHASE read in the pause at line %0d: %h, expected %h", trigger, value, expected));
++  endtask
++
++  // Reads in pauses that fall inside the window are made in turn with the polls.
++  task automatic phase_poll(inout int index, input int first, input int last);
++    logic [31:0] value;
++    int          base;
++    int          limit;
++    int          shown;
++    int          low;
++    int          high;
++    int          found;
++    bit          output_seen;
++    base = (core_resets_done > 0) ? int'(reset_list[core_resets_done - 1][31:0]) : 0;
++    limit = (core_resets_done < reset_count) ? int'(reset_list[core_resets_done][31:0]) : phase_count;
++    shown = -1;
++    output_seen = 1'b0;
++    wait (int'(lane_driven[0]) >= first);
++    while (int'(lane_driven[0]) < last) begin
++      if (index + 1 < event_count && event_list[index + 1][71:68] == 4'd6
++          && lanes_reached(int'(event_list[index + 1][63:32]))) begin
++        index++;
++        pause_read(int'(event_list[index][63:32]), int'(event_list[index][31:12]), event_list[index][11:0]);
++        continue;
++      end
++
++      read_register(RegPhase, value);
++      poll_reads++;
++      if (value != 0) poll_nonzero++;
++      low = (last_start_groups > 0) ? int'(last_start_groups) + PhaseLeadGroups : -1;
++      high = int'(last_response_groups) + PhaseLeadGroups;
++      found = -2;
++      for (int m = (shown > low) ? shown : low; m <= high && base + m < limit && found < -1; m++) begin
++        if (value === ((m < 0) ? 32'h0 : {20'h0, phase_list[base + m][11:0]})) found = m;
++      end
++      if (found < -1) begin
++        poll_misses++;
++        if (poll_misses <= PollReports)
++          fail($sformatf("PHASE polled %h with %0d to %0d groups out, no group phase from %0d to %0d after group %0d matches",
++                         value, last_start_groups, last_response_groups, low, high, shown));
++        else
++          errors++;
++      end else begin
++        shown = found;
++        if (found >= 0 && last_start_groups > 0 && found - int'(last_start_groups) < poll_lead_min)
++          poll_lead_min = found - int'(last_start_groups);
++        if (found >= 0 && found - int'(last_response_groups) > poll_lag_max)
++          poll_lag_max = found - int'(last_response_groups);
++      end
++      if (last_start_groups > 0) output_seen = 1'b1;
++    end
++    if (!output_seen) fail($sformatf("PHASE poll from line %0d to %0d ended before any group came out", first, last));
++  endtask
++
+   // Mid-run resets, captures and core clock stops
+   task automatic run_events();
+     logic [31:0] value;
+@@ -907,6 +1005,10 @@
+         if (i + 1 == event_count || event_list[i + 1][71:68] != 4'd3) scan_capture();
+       end else if (kind == 4'd4 || kind == 4'd5) begin
+         core_clock_stop(reference, trigger, hold, kind == 4'd4);
++      end else if (kind == 4'd6) begin
++        pause_read(trigger, int'(event_list[i][31:12]), event_list[i][11:0]);
++      end else if (kind == 4'd7) begin
++        phase_poll(i, trigger, hold);
+       end else begin
+         fail($sformatf("event %0d has unknown kind %0d", i, kind));
+       end
+@@ -1001,23 +1103,24 @@
      end
  
      // Case files
@@ -501,3 +650,57 @@
      $readmemh({folder, "meta.hex"}, meta);
      for (int k = 0; k < 4; k++) begin
        lane_count[k] = int'(meta[1 + k]);
+       lane_period_fs[k] = (meta[12 + k] == 0) ? NominalLaneFs : longint'(meta[12 + k]);
+     end
+     expected_count = int'(meta[5]);
+-    pre_reset_count = int'(meta[6]);
+-    pre_reset_least = int'(meta[7]);
++    reset_count = int'(meta[6]);
++    phase_count = int'(meta[7]);
+     setup_count = int'(meta[8]);
+     check_count = int'(meta[9]);
+     event_count = int'(meta[10]);
+     break_count = int'(meta[11]);
+     test_phases = int'(meta[16]);
+-    if (meta[0] !== 32'h1) fail($sformatf("%smeta.hex is missing or not format 1", folder));
++    if (meta[0] !== 32'h2) fail($sformatf("%smeta.hex is missing or not format 2", folder));
+     if (expected_count == 0 || expected_count > GroupsMax) fail($sformatf("case lists %0d groups", expected_count));
+-    if (setup_count > ListMax || check_count > ListMax || event_count > ListMax || break_count > ListMax)
++    if (setup_count > ListMax || check_count > ListMax || event_count > ListMax || break_count > ListMax
++        || reset_count > ListMax || phase_count > GroupsMax)
+       fail("case lists are too long");
+     for (int k = 0; k < 4; k++) begin
+       if (lane_count[k] == 0 || lane_count[k] > LaneLinesMax) fail($sformatf("lane %0d has %0d lines", k, lane_count[k]));
+@@ -1029,7 +1132,19 @@
+     if (check_count > 0 && check_count <= ListMax) $readmemh({folder, "checks.hex"}, check_list);
+     if (event_count > 0 && event_count <= ListMax) $readmemh({folder, "events.hex"}, event_list);
+     if (break_count > 0 && break_count <= ListMax) $readmemh({folder, "breaks.hex"}, break_list);
+-    expected_limit = (pre_reset_count > 0) ? pre_reset_count : expected_count;
++    if (reset_count > 0 && reset_count <= ListMax) begin
++      reset_list[reset_count - 1] = {1'b1, 96'h0};
++      $readmemh({folder, "resets.hex"}, reset_list);
++      if (reset_list[reset_count - 1][96] !== 1'b0)
++        fail($sformatf("%sresets.hex is missing or holds fewer than %0d resets", folder, reset_count));
++    end
++    if (phase_count > 0 && phase_count <= GroupsMax) begin
++      phase_list[phase_count - 1] = 13'h1000;
++      $readmemh({folder, "phases.hex"}, phase_list);
++      if (phase_list[phase_count - 1][12] !== 1'b0)
++        fail($sformatf("%sphases.hex is missing or holds fewer than %0d phases", folder, phase_count));
++    end
++    expected_limit = (reset_count > 0) ? int'(reset_list[0][95:64]) : expected_count;
+ 
+     playback_ps = 0;
+     for (int k = 0; k < 4; k++) begin
+@@ -1104,6 +1219,11 @@
+       $display("FIGURE traffic_start_ns %0d", first_output_ps / 1000);
+       $display("FIGURE traffic_end_ns %0d", last_output_ps / 1000);
+     end
++    if (core_resets_done != reset_count)
++      fail($sformatf("%0d core resets in mid-traffic, the case lists %0d", core_resets_done, reset_count));
++    if (pause_reads + poll_reads > 0)
++      $display("%s PHASE: %0d reads in pauses, %0d polled, %0d of them nonzero; polled group from G1 + %0d to G2 + %0d",
++               test_name, pause_reads, poll_reads, poll_nonzero, poll_lead_min, poll_lag_max);
+     if (test_name == "skew_ppm") report_lanes();
+     $display("%s: %0d of %0d groups compared, %0d differ, %0d errors", test_name, expected_next, expected_count,
+              mismatches, errors);
