@@ -9,7 +9,8 @@ The figures on this page come from the routed layout built from commit
 324317a by ``make final`` (called *the layout* below), unless another run
 is named. Release 1.3 changes only the search unit's interpolation, as a
 functional ECO on that layout (section Release 1.3 below), and every figure
-here holds for it too unless that section says otherwise. A clean rebuild of a later commit gives the same layout as long
+here holds for it too unless that section says otherwise. Release 1.3.1
+adds tests only, so its layout and views are release 1.3's. A clean rebuild of a later commit gives the same layout as long
 as the RTL, constraints and flow scripts are unchanged, and the release
 record states whether it did.
 

@@ -903,3 +903,7 @@ section Window and search. Its cone is the fan-in of the estimate
 registers ``est[9:0]`` of the search unit back to the stage-15 registers,
 so no register is added and the clock tree, scan chains, pins and supply
 grid stay as they are.
+
+Release 1.3.1 changes no RTL and no layout. It adds tests of PHASE to the
+ECO's testbench and cases, also as patches under ``eco/``, so the ECO's
+routed database is release 1.3's byte for byte.

@@ -1,19 +1,46 @@
-Eggshell-CPR release 1.3
-========================
+Eggshell-CPR release 1.3.1
+==========================
 
-Release 1.3 hands over one routed ``eggshell_cpr``, the
+Release 1.3.1 hands over one routed ``eggshell_cpr``, the
 IQ-correcting carrier phase recovery block of the 60 GHz backhaul
 receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
-and 14 SRAM macros. It is release 1.2 with a rounded phase interpolation,
-made as a functional ECO on release 1.2's routed database. It is not
-signed off: its sign-off ends in SIGNOFF OPEN on one item, a fault of the
-sign-off command's mutant proof, for which the project's own search unit
-testbench stands in. Every other check and every own check passed.
-Release 1.3 is the commit that adds these notes, and *Release runs* in
-``runs/`` names it.
+and 14 SRAM macros. Its layout and views are release 1.3's: release 1.2
+with a rounded phase interpolation, made as a functional ECO on release
+1.2's routed database. Release 1.3 was not signed off, because the ECO's
+testbench missed the search unit's stage flag faults. Release 1.3.1 adds
+the tests of PHASE that catch them, and both its sign-offs end in SIGNOFF
+PASS. Release 1.3.1 is the commit that adds these notes, and *Release
+runs* in ``runs/`` names it.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
+
+The RTL, the layout and every view are unchanged. ``make signoff`` rebuilds
+release 1.2's routed DEF and the ECO's byte for byte as in release 1.3.
+
+- *Eggshell-CPR interface* now states that PHASE reads 0 from a core reset
+  until the estimate of group 0, the first group after the marker row at
+  which the output starts, and that it shows group m's phase from the
+  second cycle after group m + 16 enters the datapath. Its section Deskew
+  gives the deskew's wait after each alignment until every buffer holds 12
+  entries, which the RTL has always had.
+- The ECO's testbench reads PHASE in lane pauses and polls it back to back
+  through start-up and after each core reset, in ``reset_core``, ``qpsk``,
+  ``qam16`` and ``qam64``. ``reset_core`` has a second core reset, with the
+  lanes idle and the carrier turned across it, and ``qam16`` and ``qam64``
+  start at the quarter-turn ambiguity. The runs are still twelve, and take
+  5.2 s of RTL simulation (4.6 s before).
+- The ECO's mutants check now catches 18 of the 20 control mutants drawn
+  in the search unit (12 in release 1.3, bar 14) and 30 of 30 over the
+  design (27, bar 26), so ``signoff/pending`` is empty again. The run
+  record *PHASE tests for the search unit's flags* lists each survivor of
+  release 1.3 and the line that now catches it.
+
+Release 1.3
+-----------
+
+Release 1.3 (bdcf70f) was not signed off: the ECO's sign-off ended in
+SIGNOFF OPEN on its mutants check. Its changes from release 1.2:
 
 Release 1.2 interpolated between the best test phase and its neighbour
 with two floors, ``q = min(floor(16 N / D), 15)`` and ``(q H) >> 4``, which
@@ -80,19 +107,17 @@ insertion delays for the chip are in *Integration notes*.
 Sign-off
 --------
 
-``make signoff`` on a clean checkout of 71e35c2 rebuilt release 1.2's
-layout byte for byte and the ECO on it, and ran both sign-offs and every
-own check on both layouts (run record *Rounded interpolation as a
-functional ECO*). Release 1.2's configuration ended in SIGNOFF PASS (30
-passed). The ECO's ended in SIGNOFF OPEN, with 30 checks passed and its
-mutants check open on the control bar (12 of 20 against 14), listed with
-the reason ``tool:`` in ``signoff/pending``. Every own check passed on both
+``make signoff`` on a clean checkout of a47ec91 rebuilt release 1.2's
+layout and the ECO on it byte for byte as in release 1.3, and ran both
+sign-offs and every own check on both layouts (run record *PHASE tests for
+the search unit's flags*). Release 1.2's configuration ended in SIGNOFF
+PASS (30 passed) and the ECO's in SIGNOFF PASS (31 passed), with the
+mutants check at 30 of 30 and 18 of 20. Every own check passed on both
 layouts, among them ``scan_clk`` in shift, the search unit testbench and
 ``views-check`` on the ECO's views. The figures that sign-off records for
 the ECO were written by a ``--record`` run of the ECO's configuration on
-the same layout and held in the clean run. The release bars on a clean
-checkout of the release are in *Release runs*, where the ECO's cannot pass
-while that item is open.
+release 1.3's layout, and held in this run. The release bars on a clean
+checkout of the release are in *Release runs*.
 
 Acceptance
 ----------
@@ -111,19 +136,17 @@ Open items and weaknesses
 
 These stand at this release.
 
-- The ECO's sign-off ends in SIGNOFF OPEN on one item: its mutants check
-  caught 12 of the 20 control mutants drawn in the search unit, against 14.
-  Eight survivors are the unit's stage flags stuck at 1 or reset to 1 and
-  its stall gate without the reset term, which change no output that we
-  could find because every reset flushes the search pipeline with zero
-  window sums. The command's proof leaves them undecided, so the item
-  stands in ``signoff/pending`` as a fault of the command, and the search
-  unit testbench (``make ECO=1 check-search-unit``) catches its own copies
-  of these faults.
-- A drawn mutant in the new logic, bit 0 of an upward estimate stuck at 0,
-  survives the block testbench, which sees the estimate's two low bits
-  only through PHASE at the end of each run. The search unit testbench
-  catches that fault for every count.
+- Two control mutants drawn in the search unit survive the ECO's
+  testbench: the stage flags ``valid_13`` and ``valid_15`` with a reset
+  value of 1. Every core reset leaves the unit's stages with values of the
+  window's zero sums, so such a flag hands the unwrap one estimate of 0
+  against a phase of 0. Probe copies of the RTL passed every run, and no
+  proof of our own was made. The bar allows six survivors.
+- The testbench sees the estimate's two low bits only through PHASE. The
+  polled reads caught the drawn mutant with bit 0 of an upward estimate
+  stuck at 0, but a polled read shows such a fault only where its estimate
+  is upward with an odd low bit. The search unit testbench catches that
+  fault for every count.
 - The reference model's one-fine-step tracking test still fails on QPSK at
   9 test phases (5 binary units at 4 of 512 offsets), because of the 2-bit
   shift of the QPSK distance. It stays a listed miss.

@@ -197,3 +197,36 @@ What failed or was not checked
 - The ``scripts/tracking_table.py`` comparison of expected outputs now
   compares different streams for ``reset_core``, ``ctrl``, ``qam16`` and
   ``qam64``.
+
+Whole sign-off of release 1.3.1
+-------------------------------
+
+``make signoff`` on a clean checkout of a47ec91 with an empty HOME (92 min
+39 s, exit 0) rebuilt both layouts byte for byte as in release 1.3::
+
+    5696956c2f0336a6bbac82c3c9e8eca3  build/eggshell_cpr/6_final.def
+    40297d2ba66d779db7af466647e41a3c  build/eggshell_cpr_eco/6_final.def
+    SIGNOFF PASS eggshell_cpr: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS eggshell_cpr_eco: 31 passed; not applicable: antenna, levels, faults
+
+In the ECO's run the mutants check passed with 30 of 30 and 18 of 20, the
+bench with all twelve runs (5.04 s of RTL simulation), coverage with 98.6%
+of lines and 96.5% of branches, and gate-level simulation with all twelve
+runs on the synthesized and the final netlist from three random starts and
+from all ones (24 of 24). The block's configuration, whose bench and cases
+are unchanged, passed its mutants and coverage as before. Every own check
+passed on both layouts (``own checks passed`` and ``views check passed``
+for each), among them the search unit testbench, and the figures equal
+release 1.3's: setup +29.4 ps at SS, hold +9.7 ps at FF, ``core_clk``
+insertion 303.0 ps and skew 34.6 ps at SS, ``scan_clk`` skew 62.9 ps at SS,
+IR drop 2.76%, power 110.4 mW.
+
+CI
+--
+
+CI adds no step. A dry run of a47ec91 on a fresh clone with an empty HOME,
+started beside the ``make signoff`` above, passed all 14 steps in 16 min
+10 s. Its ECO steps took 38 s for the sources and cases (30 s in the dry
+run of release 1.3's last commit, which ran alone), 10 s for the model
+self-check and 59 s for the function checks (47 s), so the new runs and
+cases cost CI about 20 s.

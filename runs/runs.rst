@@ -255,3 +255,23 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 56,975
      - 8,313.8
+   * - ECO function checks with the PHASE tests (*PHASE tests for the search unit's flags*)
+     - a47ec91
+     - sign-off design, bench, coverage and mutants of the ECO: 30 of 30 and 18 of 20 mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - make signoff, clean checkout, release 1.2 and the ECO with the PHASE tests (*PHASE tests for the search unit's flags*)
+     - a47ec91
+     - both layouts to GDS, byte for byte as in release 1.3, views, both whole sign-offs (PASS, PASS), own checks on both
+     - +29.4 (ECO, sign-off, worst mode and corner)
+     - 0
+     - +9.7
+     - 3 edges over the adjusted capacity, as in release 1.2
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,975
+     - 8,313.8

@@ -9,22 +9,21 @@ cells and 14 SRAM macros.
 
 <img src="runs/eggshell_cpr_route.png" width="240" alt="Routed layout of eggshell_cpr">
 
-Release 1.3 rounds the phase interpolation of the blind phase search, as a
-functional ECO on the routed layout of release 1.2 (patches in `eco/`, run
-record *Rounded interpolation as a functional ECO* in `runs/`). Release 1.3 is not signed off:
-`make signoff` on a clean checkout of 71e35c2 ended in SIGNOFF PASS for
-release 1.2's layout and in SIGNOFF OPEN for the ECO, whose one open item
-is a fault of the sign-off command's mutant proof (the `tool:` row in
-`signoff/pending`, for which the search unit testbench stands in). Every
-one of the project's own checks passed on both layouts. Release 1.2
-(d8c707e) remains signed off. The commits of both releases and their
+Release 1.3.1 rounds the phase interpolation of the blind phase search, as
+a functional ECO on the routed layout of release 1.2 (patches in `eco/`,
+run records *Rounded interpolation as a functional ECO* and *PHASE tests
+for the search unit's flags* in `runs/`). Its layout is release 1.3's, and
+it adds the tests of PHASE that release 1.3's sign-off lacked.
+`make signoff` on a clean checkout of a47ec91 ended in SIGNOFF PASS for
+both release 1.2's layout and the ECO, and every one of the project's own
+checks passed on both layouts. The commits of the releases and their
 release runs are in *Release runs* in `runs/`.
 
 ## Targets
 
-Release 1.3, measured on the whole sign-off of the ECO in `make signoff`
-on a clean checkout of 71e35c2 and the project's own checks on the same
-build (run record *Rounded interpolation as a functional ECO*), unless
+Release 1.3.1, measured on the whole sign-off of the ECO in `make signoff`
+on a clean checkout of a47ec91 and the project's own checks on the same
+build (run record *PHASE tests for the search unit's flags*), unless
 another run is named. Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and
 extracted parasitics, in both modes.
@@ -99,17 +98,18 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-This is release 1.3 (*Eggshell-CPR release 1.3* in `doc/`). It is release
-1.2 (commit d8c707e) with the search unit's interpolation rounded, where
-1.2 floored it, which halves the quantization error of the phase estimate.
-The change is a functional ECO on release 1.2's routed database: the
-frozen RTL, model, cases, testbench, constraints and flow scripts are
-release 1.2's, `make` rebuilds its routed DEF byte for byte, and the
-patches in `eco/` and the stages of `eco/eco.mk` make release 1.3 from it
-with `make ECO=1`. The estimate registers' logic cone (150 cells) gave way
-to the synthesized new one (323 cells, 464 with timing repair), with no
-register added and the clock tree, scan chains, pins and supply grid
-untouched.
+This is release 1.3.1 (*Eggshell-CPR release 1.3.1* in `doc/`), which
+hands over release 1.3's layout with better tests of PHASE in the ECO's
+testbench. Release 1.3 is release 1.2 (commit d8c707e) with the search
+unit's interpolation rounded, where 1.2 floored it, which halves the
+quantization error of the phase estimate. The change is a functional ECO
+on release 1.2's routed database: the frozen RTL, model, cases, testbench,
+constraints and flow scripts are release 1.2's, `make` rebuilds its routed
+DEF byte for byte, and the patches in `eco/` and the stages of
+`eco/eco.mk` make release 1.3 from it with `make ECO=1`. The estimate
+registers' logic cone (150 cells) gave way to the synthesized new one (323
+cells, 464 with timing repair), with no register added and the clock tree,
+scan chains, pins and supply grid untouched.
 
 RTL freeze starts from commit 79052e7. Two RTL changes came after it, each
 for a report or a failing test: the reset synchronizers' scan bypass is a
@@ -118,7 +118,7 @@ row count when its buffer is full. The outline is fixed in the floorplan
 settings at a core of 106.056 x 170.640 um and a die of 109.512 x
 172.800 um.
 
-`make views` (release 1.2) and `make ECO=1 views` (release 1.3) build the
+`make views` (release 1.2) and `make ECO=1 views` (releases 1.3 and 1.3.1) build the
 GDS, the LEF abstract with the reserved M7 tracks free, Liberty models at
 SS and FF, the final netlist, SPEF per corner and a stand-alone SDC for
 each mode at each corner. The abstracts and the models are also committed
@@ -127,15 +127,12 @@ in `views/` and `views/eco/`, and sign-off proves them equal to a rebuild.
 within 0.1 ps in both modes at both corners, and the models' port arcs
 match flat timing within 0.7 ps, for both releases.
 
-`signoff/pending` holds one row, `eggshell_cpr_eco:mutants:control`,
-marked `tool:`. The ECO's configuration draws its mutants in the search
-unit alone, and 12 of the 20 control mutants drawn there are caught
-against the bar of 14. Eight survivors are the unit's stage flags stuck at
-1 or reset to 1 and its stall gate without the reset term, which change no
-output that we could find, because every reset flushes the search
-pipeline with zero window sums. The command's proof leaves them
-undecided. The search unit testbench (`make ECO=1 check-search-unit`)
-stands in, and catches its own copies of those faults among its 22.
+`signoff/pending` is empty. In the ECO's configuration the mutants are
+drawn in the search unit alone, and 18 of the 20 control mutants drawn
+there are caught (bar 14) and 30 of 30 over the design (bar 26). The two
+survivors, stage flags with a reset value of 1, are listed in
+*Eggshell-CPR verification*.
+
 Further notes:
 
 - The block is one level, so no flat timing across a hierarchy is needed.
@@ -149,5 +146,5 @@ The documents are reStructuredText in `doc/`: *Eggshell-CPR plan* (the
 specification, with the floorplan, clocking and budgets), *Eggshell-CPR
 interface* (ports, blocks, registers and resets), *Integration notes*,
 *Design review*, *Eggshell-CPR verification* and *Eggshell-CPR release
-1.3* (the release notes). The tools are described in
+1.3.1* (the release notes). The tools are described in
 *Tools* in `tools/`, and the run records are kept in `runs/`.
