@@ -685,8 +685,9 @@ These stand open. Figures name the run that gave them.
   testbench sees the estimate's low bits only in PHASE. Before release
   1.3.1 it read PHASE only at the end of each run, and a mutant with bit 0
   of the upward estimates stuck at 0 survived it. The polled reads of
-  1.3.1 catch that mutant in ``qpsk``, but only where a polled estimate
-  happens to be upward with an odd low bit. The search unit testbench
+  1.3.1 catch that mutant (in ``qam64`` in the whole sign-off of a47ec91,
+  where the check stops at the first failing run), but only where a polled
+  estimate happens to be upward with an odd low bit. The search unit testbench
   catches the fault for every count.
 - In the ECO's sign-off configuration the mutants are drawn in the search
   unit alone. Two control survivors stand (see *PHASE tests for the search
@@ -712,8 +713,8 @@ These stand open. Figures name the run that gave them.
   design has none, and PHASE is 0 either way.
 - The stall gate fault without the reset term shows only where a core
   reset begins while ``advance`` is low. ``reset_core``'s second reset is
-  built for it, and ``qam16`` and ``qam64`` showed it from the random
-  start of the simulator's registers.
+  built for it. In the whole sign-off of a47ec91 ``qam64`` caught it
+  first, from the random start of the simulator's registers.
 - With a DC step shift ``sd`` of 6 the DC loop hunts by about +/-2 LSB
   (standard deviation 2.3 LSB when the model runs the ``impairments``
   stream), because a DC step of up to 0.25 LSB a group meets the 28-group

@@ -1,6 +1,61 @@
 Release runs
 ============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit 80bc522. A clean clone of it, with an empty HOME,
+built release 1.2's layout (``make views route-picture``) and the ECO
+(``make eco-source``, then ``make ECO=1 views route-picture``), with routed
+DEFs byte for byte those of the clean ``make signoff`` of a47ec91 and of
+release 1.3 (md5 5696956c and 40297d2b). Each configuration then ran with
+``--release``, one after the other, and the project's own checks and the
+read-back of the views ran on the same build after each (``make -k
+own-checks views-check``, with ``ECO=1`` for the ECO, against that run's
+report). The whole run took 94 minutes.
+
+Release 1.2's configuration passed the release bars:
+
+.. code-block:: text
+
+    PASS  bench        20 of 20 items passed, 122 s
+    PASS  mutants      2 of 2 items passed, 710 s
+    PASS  gatesim      24 of 24 items passed, 927 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS eggshell_cpr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+So did the ECO's:
+
+.. code-block:: text
+
+    PASS  bench        20 of 20 items passed, 124 s
+    PASS  mutants      18 of 18 items passed, 215 s
+    PASS  frozen       5 of 5 items passed, 393 s
+    PASS  gatesim      24 of 24 items passed, 1079 s
+    PASS  rtl          7 of 7 items passed, 1693 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS eggshell_cpr_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed on both builds, and both read-backs passed. The
+ECO's:
+
+.. code-block:: text
+
+    check-scan PASS build/eggshell_cpr_eco/6_final.v: 16 chains of 393 to 624 flops, 9059 flops in place, two capture pulses per running clock
+    check-xprop PASS build/eco/rtl/files.f: 2190 core cycles checked, 1026 groups and 125 responses out, three resets
+    check-slvt PASS: SLVT share within 32 % in 2 netlists
+    check-gray PASS SS: 8 buses, worst delay 200.2 ps, worst skew 24.3 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS SS func: 5 of 5 clocks measured, worst insertion 303.0 ps, worst skew 34.6 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS SS shift: 1 of 1 clocks measured, worst insertion 339.1 ps, worst skew 62.9 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-reserved-tracks PASS: 0 of 6575 M7 shapes on a reserved track, 61005 routed nets, in 6_final
+    mutants: 22 of 22 caught
+    check-search-unit PASS build/eco/rtl/cpr_bps_search.sv
+    own checks passed
+    views check passed
+
+The commits after 80bc522 change records and documents only.
+
 Release 1.3
 -----------
 

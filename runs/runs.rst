@@ -275,3 +275,13 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 56,975
      - 8,313.8
+   * - release 1.3.1 run, clean checkout, both configurations (*Release runs*)
+     - 80bc522
+     - both layouts to GDS, views, release bars (PASS for both), own checks on both
+     - +29.4 (ECO, sign-off, worst mode and corner)
+     - 0
+     - +9.7
+     - 3 edges over the adjusted capacity, as in release 1.2
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 56,975
+     - 8,313.8
