@@ -25,6 +25,21 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
 CHECKS_DIR := build/checks_eco
 endif
+# Power recovery
+# With POWER=1 every target works on release 1.4's layout in build/$(DESIGN)_power, which starts from the
+# ECO's routed database and keeps its logic: the synthesis, sources and scan chains are the ECO's.
+POWER ?=
+ifneq ($(POWER),)
+RESULTS_DIR := build/$(DESIGN)_power
+TOP_BUILD := build/$(DESIGN)_eco
+SYNTH_FILE_LIST := $(ECO_SOURCE)/rtl/files.f
+RTL_FILES := $(ECO_SOURCE)/rtl/files.f
+SCAN_CHAINS := $(BASE_DIR)/3_2_scan_stitch.chains
+FLOORPLAN_DEF := $(BASE_DIR)/2_2_scan_swap.def
+SIGNOFF_CONFIG := signoff/$(DESIGN)_power.toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)_power
+CHECKS_DIR := build/checks_power
+endif
 RESULTS_DIR ?= $(BASE_DIR)
 
 # The tools and the synthesis steps
@@ -85,7 +100,9 @@ $(eval $(call stage,5_1_global_route,4_2_repair,flow/global_route.tcl $(TIMED),g
 $(eval $(call stage,5_2_detail_route,5_1_global_route,flow/detail_route.tcl $(TIMED),detail_route))
 $(eval $(call stage,5_3_eco,5_2_detail_route,flow/eco.tcl $(TIMED),eco))
 $(eval $(call stage,5_4_fill,5_3_eco,flow/fill.tcl,fill))
-ifeq ($(ECO),)
+ifneq ($(POWER),)
+include flow/power.mk
+else ifeq ($(ECO),)
 $(eval $(call stage,6_final,5_4_fill,flow/final.tcl $(TIMED),final))
 else
 include eco/eco.mk
@@ -262,27 +279,34 @@ eco:
 
 # Sign-off
 # A clean rebuild of every stage to GDS and the views, then the sign-off command and the project's own
-# checks, for the frozen design and then for the ECO. Those checks join by adding their targets to
-# SIGNOFF_CHECKS.
+# checks, for the frozen design, the ECO and the power recovery in turn. Those checks join by adding
+# their targets to SIGNOFF_CHECKS. SIGNOFF_FLAGS passes options to the command, such as --release.
 SIGNOFF_CHECKS ?=
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(BASE_DIR) build/$(DESIGN)_eco $(ECO_SOURCE)
+	rm -rf $(BASE_DIR) build/$(DESIGN)_eco build/$(DESIGN)_power $(ECO_SOURCE)
 	status=0; \
 	{ $(MAKE) views route-picture && $(MAKE) -k signoff-run signoff-checks; } || status=1; \
 	{ $(MAKE) eco-source && $(MAKE) ECO=1 views route-picture && $(MAKE) ECO=1 -k signoff-run signoff-checks; } \
 	  || status=1; \
+	{ $(MAKE) POWER=1 views route-picture && $(MAKE) POWER=1 -k signoff-run signoff-checks; } || status=1; \
 	exit $$status
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 
 # The list is read when the recipe runs, so a make include that adds to it may come before or after this.
 signoff-checks:
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS),@echo "no project checks in SIGNOFF_CHECKS"; exit 1)
+
+# Where the power goes, from the files of the last sign-off run of this configuration
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_OUT) --nets 5
 
 clean-layout:
 	rm -rf $(RESULTS_DIR)/2_* $(RESULTS_DIR)/3_* $(STAMPS)

@@ -48,6 +48,9 @@ step "reference model self-check of the ECO" python3 build/eco/model/test_model.
 step "search unit testbench of the ECO, with its deliberately broken copies" make ECO=1 check-search-unit
 step "sign-off function checks of the ECO" signoff_step signoff/eggshell_cpr_eco.toml build/signoff/ci_eco_function \
   --only lock,design,bench,mutants
+step "power breakdown script on a made-up sign-off folder and its broken copies" python3 scripts/test_power_breakdown.py
+step "sign-off lock and configuration of the power recovery" signoff_step signoff/eggshell_cpr_power.toml \
+  build/signoff/ci_power_lock --only lock
 step "synthesis" make synth
 step "layout through placement and its checks" make ci-place
 step "equivalence of the placed netlist" make equiv-place
