@@ -88,8 +88,21 @@ wide, running the height of the core (y 1.071 to 171.729):
    * - ``VSS``
      - 8.128 + 10.8 k, k = 0 to 9 (8.128 to 105.328)
 
-The chip grid connects to them from above. The static IR drop of the
-block alone is in the release record.
+The chip grid connects to them from above.
+
+Supply current and static drop
+------------------------------
+
+On the sustained workload at the typical corner (0.7 V), release 1.4 draws
+108.64 mW, 36.2 mW of it in the logic and 72.44 mW in the macros
+(sign-off's power check, the whole sign-off of its configuration on the layout built from 3e61f7e). That is 155 mA into ``VDD`` and the
+same out of ``VSS``; fed evenly over its ten straps, each net's strap
+carries about 15.5 mA. With both nets fed at their M9 straps, the
+static drop inside the block is at most 19.28 mV, 2.75% of the supply
+(sign-off's ``ir`` check, the worse of the two nets). Of the
+specification's 3% at the cells, 0.25% (1.7 mV) is therefore left
+for the chip's grid and bumps down to the block's straps. Release 1.3.1
+drew 110.44 mW (158 mA) with a drop of 2.76% (19.3 mV).
 
 Two instances
 -------------
@@ -135,10 +148,13 @@ bounded to 800 ps with a bit-to-bit skew of at most 300 ps.
 
 Insertion delay inside the block, from the clock pin to the register and
 memory clock pins, for balancing at the chip level. Figures are late
-arrivals with the 5% derate, from ``make check-clocks`` on the layout of
-release 1.2 with extracted parasitics (run record *Sixth whole sign-off*);
-the functional clocks are read with the functional constraints and
-``scan_clk`` with the shift constraints:
+arrivals with the 5% derate, from ``make POWER=1 check-clocks`` on the
+layout of release 1.4 with extracted parasitics (run record *Power recovery
+in the layout*); the functional clocks are read with the functional
+constraints and ``scan_clk`` with the shift constraints. Release 1.4's
+smaller ``core_clk`` leaves put its last register 13.4 ps later at SS than
+in release 1.3.1 (303.0 ps) and 4.0 ps later at FF; the lane clocks moved
+by at most 2.7 ps and ``scan_clk`` by under 1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -147,28 +163,28 @@ the functional clocks are read with the functional constraints and
      - SS, first and last (ps)
      - FF, first and last (ps)
    * - ``core_clk``
-     - 268.3 to 302.6
-     - 159.8 to 179.7
+     - 268.3 to 316.4
+     - 159.8 to 183.7
    * - ``lane0_rclk``
-     - 140.0 to 161.8
-     - 79.7 to 94.0
+     - 140.0 to 164.5
+     - 79.7 to 94.5
    * - ``lane1_rclk``
-     - 139.2 to 162.0
-     - 78.5 to 92.5
+     - 139.1 to 163.6
+     - 78.5 to 94.3
    * - ``lane2_rclk``
-     - 144.3 to 161.3
-     - 82.3 to 92.3
+     - 144.2 to 161.0
+     - 82.2 to 92.1
    * - ``lane3_rclk``
-     - 144.2 to 162.8
-     - 82.1 to 93.6
+     - 144.2 to 162.5
+     - 82.1 to 93.4
    * - ``scan_clk``, shift
-     - 276.3 to 339.1
-     - 165.6 to 195.4
+     - 276.2 to 338.9
+     - 165.6 to 195.3
 
 In shift ``scan_clk`` clocks every register and memory of the block,
 through the five clock switches, so the tester's or the chip's test clock
-sees one tree with the insertion above and a spread of 62.9 ps at SS and
-29.8 ps at FF. The scan ports' budgets (2 ns each way of the 10 ns period)
+sees one tree with the insertion above and a spread of 62.7 ps at SS and
+29.7 ps at FF. The scan ports' budgets (2 ns each way of the 10 ns period)
 count from the mean arrival of ``scan_clk`` at the registers, not from the
 pin. In capture the registers take the functional clocks, with the
 figures of the rows above.

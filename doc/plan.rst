@@ -907,3 +907,15 @@ grid stay as they are.
 Release 1.3.1 changes no RTL and no layout. It adds tests of PHASE to the
 ECO's testbench and cases, also as patches under ``eco/``, so the ECO's
 routed database is release 1.3's byte for byte.
+
+Release 1.4 recovers power in the layout alone, as a drop-in replacement
+for release 1.3.1. Its stages (``flow/power.mk``, ``make POWER=1``) start
+from the ECO's routed database and keep its netlist's logic, registers,
+outline, pins, ports and supply grid: threshold swaps by setup slack, which
+change no wire, smaller clock leaf buffers where the slew allows, fewer
+hold cells with hold repair, and the router on the nets whose pins
+changed. Its configuration, ``signoff/eggshell_cpr_power.toml``, keeps the
+block's limits, holds the logic, ports, pins, pin order and outline of
+release 1.3.1's routed DEF, and sets the logic's power, ``power_mw`` less
+``macro_power_mw``, at most 90% of release 1.3.1's as a goal. The same
+constraints, period, uncertainties, port drivers and loads apply.

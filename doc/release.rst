@@ -1,82 +1,90 @@
-Eggshell-CPR release 1.3.1
-==========================
+Eggshell-CPR release 1.4
+========================
 
-Release 1.3.1 hands over one routed ``eggshell_cpr``, the
-IQ-correcting carrier phase recovery block of the 60 GHz backhaul
-receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
-and 14 SRAM macros. Its layout and views are release 1.3's: release 1.2
-with a rounded phase interpolation, made as a functional ECO on release
-1.2's routed database. Release 1.3 was not signed off, because the ECO's
-testbench missed the search unit's stage flag faults. Release 1.3.1 adds
-the tests of PHASE that catch them, and both its sign-offs end in SIGNOFF
-PASS. Release 1.3.1 is the commit that adds these notes, and *Release
-runs* in ``runs/`` names it.
+Release 1.4 hands over one routed ``eggshell_cpr``, the IQ-correcting
+carrier phase recovery block of the 60 GHz backhaul receiver, hardened in
+ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks and 14 SRAM macros. It
+is release 1.3.1 with power taken out of the layout alone, as a drop-in
+replacement: the function, the netlist's logic and register names, the
+outline, the pins and the ports are release 1.3.1's, and its abstract is
+release 1.3.1's byte for byte, so a chip takes its abstract and timing
+models in place of the old ones. Release 1.4 is the commit that adds these
+notes, and *Release runs* in ``runs/`` names it.
 
-Changes from release 1.3
-------------------------
+Changes from release 1.3.1
+--------------------------
 
-The RTL, the layout and every view are unchanged. ``make signoff`` rebuilds
-release 1.2's routed DEF and the ECO's byte for byte as in release 1.3.
+The RTL, model, cases, testbench, constraints and the scripts of releases
+1.2 and 1.3 are unchanged, and ``make signoff`` still rebuilds both earlier
+routed DEFs byte for byte. Three new layout stages (``flow/power.mk``,
+``make POWER=1``) start from release 1.3.1's routed database (run record
+*Power recovery in the layout*):
 
-- *Eggshell-CPR interface* now states that PHASE reads 0 from a core reset
-  until the estimate of group 0, the first group after the marker row at
-  which the output starts, and that it shows group m's phase from the
-  second cycle after group m + 16 enters the datapath. Its section Deskew
-  gives the deskew's wait after each alignment until every buffer holds 12
-  entries, which the RTL has always had.
-- The ECO's testbench reads PHASE in lane pauses and polls it back to back
-  through start-up and after each core reset, in ``reset_core``, ``qpsk``,
-  ``qam16`` and ``qam64``. ``reset_core`` has a second core reset, with the
-  lanes idle and the carrier turned across it, and ``qam16`` and ``qam64``
-  start at the quarter-turn ambiguity. The runs are still twelve, and take
-  5.2 s of RTL simulation (4.6 s before).
-- The ECO's mutants check now catches 18 of the 20 control mutants drawn
-  in the search unit (12 in release 1.3, bar 14) and 30 of 30 over the
-  design (27, bar 26), so ``signoff/pending`` is empty again. The run
-  record *PHASE tests for the search unit's flags* lists each survivor of
-  release 1.3 and the line that now catches it.
+- 16,876 registers and logic cells take the RVT flavour where their setup
+  slack allows: 7,534 of the 9,059 registers and 9,342 LVT or SLVT logic
+  cells. The flavours share a footprint, so no wire changed for them. The
+  cells of the clock network keep theirs.
+- 346 leaf buffers of the ``core_clk`` trees are smaller (BUFx4,
+  BUFx5 or BUFx6f for BUFx8 and BUFx12f), with their output slew at SS
+  within 45 ps. The lane trees, the memories' clock buffers and the
+  ``scan_clk`` chains keep theirs.
+- 1,973 hold cells that the slower paths no longer need are gone, and hold
+  repair put back 792 buffers where a path then lacked margin.
+- Only the new cells were legalized, and the nets whose pins changed were
+  routed again, with no router violation.
 
-Release 1.3
------------
+The logic's power fell from 38.000 to 36.200 mW and the block's from
+110.440 to 108.640 mW (typical corner, sustained workload). The goal of
+90% of release 1.3.1's logic power, 34.2 mW, is missed and stays open.
 
-Release 1.3 (bdcf70f) was not signed off: the ECO's sign-off ended in
-SIGNOFF OPEN on its mutants check. Its changes from release 1.2:
+Power
+-----
 
-Release 1.2 interpolated between the best test phase and its neighbour
-with two floors, ``q = min(floor(16 N / D), 15)`` and ``(q H) >> 4``, which
-pulled every estimate toward the best test phase by up to 4.6 binary units
-(*Eggshell-CPR plan*, section Window and search). Release 1.3 rounds both,
-``q = round(16 N / D)`` with ties up (0 to 16) and ``(q H + 8) >> 4``,
-which bounds that error at 2.3 units.
+From the sign-off's ``power`` check at the typical corner on the sustained
+workload (release 1.3.1: its release run; release 1.4: the whole sign-off
+of its configuration on the layout built from 3e61f7e), in mW:
 
-- In the model's noiseless tracking test at the design's 9 test phases the
-  worst error fell from 7 to 5 binary units for QPSK and from 8 to 4 for
-  16-QAM, and the share of offsets beyond one fine step from 19.1% to 0.8%
-  and from 11.9% to 0 (run record *Rounded interpolation as a functional
-  ECO*).
-- Stage 16 of the search unit compares eight times the stage-15 remainder
-  with D, 3D, 5D and 7D at once and selects one of the estimates formed
-  beside the comparisons. No register was added, the latency is unchanged,
-  and PHASE reads the rounded estimate.
-- The change is a cone swap on release 1.2's routed database: 150 cells
-  out, 464 in (323 from synthesis and 141 from timing repair), none moved
-  or resized, 713 nets rerouted, with the clock tree, scan chains, pins and
-  supply grid untouched. Setup slack at SS is +29.4 ps (+29.6 in 1.2) and
-  hold at FF +9.7 ps as before.
-- ``make`` still rebuilds release 1.2's routed DEF byte for byte. The ECO
-  is built by ``make ECO=1``, from the patches in ``eco/``.
-- The ECO's model, cases and testbench differ from release 1.2's as listed
-  in *Eggshell-CPR verification*, section Release 1.3 and its ECO, among
-  them a testbench of the search unit with 22 deliberately broken copies.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1
+     - Release 1.4
+   * - ``power_mw``
+     - 110.440
+     - 108.640
+   * - internal, switching, leakage
+     - 68.410, 15.145, 1.885
+     - 66.935, 14.848, 1.857
+   * - clock, sequential, combinational
+     - 5.649, 16.901, 15.450
+     - 4.870, 16.343, 14.987
+   * - ``macro_power_mw``
+     - 72.440
+     - 72.440
+   * - logic (``power_mw`` less ``macro_power_mw``)
+     - 38.000
+     - 36.200
+
+``macro_power_mw`` holds the 25.0 mW that the limits give the macros and
+47.44 mW that their Liberty views give their pins; the layout changes
+neither. The static drop is 2.75% (19.28 mV) against 2.76%, and
+*Integration notes* gives the current per supply pin. The run record
+*Power recovery in the layout* has the split by kind of cell and by unit
+before and after, and the attempts.
 
 Views
 -----
 
-``make ECO=1 views`` builds every view of release 1.3 from a clean
-checkout, into ``build/eggshell_cpr_eco/views``. The abstract and the two
-timing models are also committed in ``views/eco/``, and sign-off's rebuilt
-check proves the committed copies equal to the ones built. The abstract is
-release 1.2's byte for byte. *Hand-off views* (in ``views/``) says how
+``make POWER=1 views`` builds every view of release 1.4 from a clean
+checkout, into ``build/eggshell_cpr_power/views``. The abstract and the two
+timing models are also committed in ``views/power/``, and sign-off's
+rebuilt check proves the committed copies equal to the ones built. The
+abstract is release 1.3.1's (and 1.2's) byte for byte, and ``make POWER=1
+check-abstract-pins`` compares its pins, shapes and size with release
+1.3.1's. The timing models are new: the registers and logic that took RVT
+are slower, and the ``core_clk`` tree's leaves are smaller, which moved its
+insertion delay (*Integration notes*, section Clocks). *Hand-off views* (in ``views/``) says how
 each file is made and what a chip's timer needs to read them.
 
 .. list-table::
@@ -107,17 +115,20 @@ insertion delays for the chip are in *Integration notes*.
 Sign-off
 --------
 
-``make signoff`` on a clean checkout of a47ec91 rebuilt release 1.2's
-layout and the ECO on it byte for byte as in release 1.3, and ran both
-sign-offs and every own check on both layouts (run record *PHASE tests for
-the search unit's flags*). Release 1.2's configuration ended in SIGNOFF
-PASS (30 passed) and the ECO's in SIGNOFF PASS (31 passed), with the
-mutants check at 30 of 30 and 18 of 20. Every own check passed on both
-layouts, among them ``scan_clk`` in shift, the search unit testbench and
-``views-check`` on the ECO's views. The figures that sign-off records for
-the ECO were written by a ``--record`` run of the ECO's configuration on
-release 1.3's layout, and held in this run. The release bars on a clean
-checkout of the release are in *Release runs*.
+The whole sign-off of ``signoff/eggshell_cpr_power.toml`` with
+``--record``, on the layout that ``make POWER=1 views`` built from
+3e61f7e, ended in SIGNOFF OPEN: 29 checks passed, among them ``frozen``
+(logic, ports, pins, pin order and outline of release 1.3.1), ``slack``,
+``clocks``, ``power``, ``ir``, ``drc``, ``lvs``, ``equiv``, ``gatesim`` and
+``mutants`` (18 of 18 items), and ``goals`` failed only on its pending item,
+``logic_power_mw`` at 36.2 against 34.2. Every own check passed on that
+layout, among them ``scan_clk`` in shift and the abstract's pins, and
+``make POWER=1 views-check`` read the views back at sign-off's slack to
+within 0.1 ps, with the models' port arcs within 0.7 ps of flat timing (run
+record *Power recovery in the layout*). The release bars on a clean
+checkout of the release, where ``make signoff`` rebuilds all three layouts,
+are in *Release runs*; the power configuration fails them on its open
+item.
 
 Acceptance
 ----------
@@ -129,12 +140,28 @@ run with 8 blocks of lane skew and +/-200 ppm on every lane, on the RTL and
 on the final netlist. For release 1.3, ``make ECO=1 check-gray`` gives the
 same figures on the ECO's layout, and the ECO's sign-off ran ``skew_ppm``
 with every other bench run on its patched RTL, its synthesized netlist and
-its final netlist.
+its final netlist. For release 1.4, ``make POWER=1 check-gray`` gives
+205.5 ps and 24.1 ps at SS, 97.0 ps and 11.5 ps at FF on its layout, and its sign-off ran every bench run on the ECO's
+RTL, its synthesized netlist and release 1.4's final netlist.
 
 Open items and weaknesses
 -------------------------
 
 These stand at this release.
+
+- The logic's power is 36.2 mW against the goal of 34.2 mW (90% of
+  release 1.3.1's 38.0), so ``signoff/pending`` holds the goal, and the
+  power configuration's sign-off ends in SIGNOFF OPEN and fails the
+  release bars. The registers' own clock energy (about 16 mW), their clock
+  pins' load and the datapath's switching at the workload's activity are
+  set by the function, and no clock gate may be added. The run record
+  *Power recovery in the layout* gives the attempts and what was not
+  tried.
+- The setup slack kept in hand is smaller than release 1.3.1's: +16.7 ps
+  at SS against 29.4, since the threshold swaps spend slack for power.
+- The power figures leave out glitches (the activity comes from a run
+  without cell delays), and the macros' power is what their views and the
+  limits state.
 
 - Two control mutants drawn in the search unit survive the ECO's
   testbench: the stage flags ``valid_13`` and ``valid_15`` with a reset
@@ -177,12 +204,81 @@ These stand at this release.
   1.1). The specification's insertion limit names ``core_clk`` and the
   lane clocks only.
 - The ``scan_clk`` chains are sized with placement estimates at the clock
-  tree stage, where the spread was 41.6 ps at SS; routed it is 62.9 ps,
-  17 ps under the limit. A layout whose routing moves the trees further
-  apart could miss it with the same chains, and ``make check-clocks``
-  would then fail.
+  tree stage, where the spread was 41.6 ps at SS; routed it was 62.9 ps in
+  release 1.3.1 and is 62.7 ps in release 1.4, with the smaller
+  ``core_clk`` leaves, against the limit of 80. A layout whose routing
+  moves the trees further apart could miss it with the same chains, and
+  ``make check-clocks`` would then fail; the first build of release 1.4
+  did, until its clock switches kept their flavour.
 - The design and bench weaknesses listed in *Eggshell-CPR verification*,
   section Known weaknesses and misses.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 (80bc522) was signed off: both its sign-offs ended in
+SIGNOFF PASS. Its layout and views are release 1.3's: release 1.2 with a
+rounded phase interpolation, made as a functional ECO on release 1.2's
+routed database. Release 1.3 was not signed off, because the ECO's
+testbench missed the search unit's stage flag faults. Release 1.3.1 added
+the tests of PHASE that catch them. Its views are in ``views/eco/``.
+
+Its changes from release 1.3:
+
+The RTL, the layout and every view are unchanged. ``make signoff`` rebuilds
+release 1.2's routed DEF and the ECO's byte for byte as in release 1.3.
+
+- *Eggshell-CPR interface* now states that PHASE reads 0 from a core reset
+  until the estimate of group 0, the first group after the marker row at
+  which the output starts, and that it shows group m's phase from the
+  second cycle after group m + 16 enters the datapath. Its section Deskew
+  gives the deskew's wait after each alignment until every buffer holds 12
+  entries, which the RTL has always had.
+- The ECO's testbench reads PHASE in lane pauses and polls it back to back
+  through start-up and after each core reset, in ``reset_core``, ``qpsk``,
+  ``qam16`` and ``qam64``. ``reset_core`` has a second core reset, with the
+  lanes idle and the carrier turned across it, and ``qam16`` and ``qam64``
+  start at the quarter-turn ambiguity. The runs are still twelve, and take
+  5.2 s of RTL simulation (4.6 s before).
+- The ECO's mutants check now catches 18 of the 20 control mutants drawn
+  in the search unit (12 in release 1.3, bar 14) and 30 of 30 over the
+  design (27, bar 26), so ``signoff/pending`` is empty again. The run
+  record *PHASE tests for the search unit's flags* lists each survivor of
+  release 1.3 and the line that now catches it.
+
+
+Release 1.3
+-----------
+
+Release 1.3 (bdcf70f) was not signed off: the ECO's sign-off ended in
+SIGNOFF OPEN on its mutants check. Its changes from release 1.2:
+
+Release 1.2 interpolated between the best test phase and its neighbour
+with two floors, ``q = min(floor(16 N / D), 15)`` and ``(q H) >> 4``, which
+pulled every estimate toward the best test phase by up to 4.6 binary units
+(*Eggshell-CPR plan*, section Window and search). Release 1.3 rounds both,
+``q = round(16 N / D)`` with ties up (0 to 16) and ``(q H + 8) >> 4``,
+which bounds that error at 2.3 units.
+
+- In the model's noiseless tracking test at the design's 9 test phases the
+  worst error fell from 7 to 5 binary units for QPSK and from 8 to 4 for
+  16-QAM, and the share of offsets beyond one fine step from 19.1% to 0.8%
+  and from 11.9% to 0 (run record *Rounded interpolation as a functional
+  ECO*).
+- Stage 16 of the search unit compares eight times the stage-15 remainder
+  with D, 3D, 5D and 7D at once and selects one of the estimates formed
+  beside the comparisons. No register was added, the latency is unchanged,
+  and PHASE reads the rounded estimate.
+- The change is a cone swap on release 1.2's routed database: 150 cells
+  out, 464 in (323 from synthesis and 141 from timing repair), none moved
+  or resized, 713 nets rerouted, with the clock tree, scan chains, pins and
+  supply grid untouched. Setup slack at SS is +29.4 ps (+29.6 in 1.2) and
+  hold at FF +9.7 ps as before.
+- ``make`` still rebuilds release 1.2's routed DEF byte for byte. The ECO
+  is built by ``make ECO=1``, from the patches in ``eco/``.
+- The ECO's model, cases and testbench differ from release 1.2's as listed
+  in *Eggshell-CPR verification*, section Release 1.3 and its ECO, among
+  them a testbench of the search unit with 22 deliberately broken copies.
 
 Release 1.2
 -----------

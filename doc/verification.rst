@@ -659,6 +659,23 @@ The ECO's sign-off configuration draws its mutants in the search unit
 alone, because the other units are release 1.2's. Every unit but the top
 is kept as written there. Its figures are in the ECO's run record.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the layout only, so its RTL, model, cases and
+testbench are the ECO's, in ``build/eco``. Its sign-off configuration runs
+the same bench, coverage and mutants on them, and its gate-level
+simulation takes release 1.4's final netlist, whose cells differ from the
+ECO's in flavour, size and buffering. The project's own checks on its
+layout are the block's (scan shift and capture through every chain on the
+final netlist, the four-state run, the SLVT share, the Gray buses, the
+clocks, the outline and the reserved tracks), and ``check-abstract-pins``,
+which holds the abstract's pins and size equal to release 1.3.1's. The
+search unit testbench is the ECO's and is not run again for release 1.4.
+``scripts/test_power_breakdown.py`` tests the power breakdown script on a
+made-up sign-off folder and on six broken copies of it, each of which must
+make the script stop with its own message.
+
 Known weaknesses and misses
 ---------------------------
 

@@ -9,7 +9,8 @@ that sign-off compares in later runs are in ``signoff.csv``, which
 ``signoff run signoff/eggshell_cpr.toml --record`` wrote last in the
 fourth whole run, and the fifth and sixth whole runs held them. The ECO's
 rows there come from a ``--record`` run of ``signoff/eggshell_cpr_eco.toml``
-on the layout of a6bb032. Overflow is the global router's, and DRC is the router's
+on the layout of a6bb032, and release 1.4's from a ``--record`` run of
+``signoff/eggshell_cpr_power.toml`` on the layout built from 3e61f7e. Overflow is the global router's, and DRC is the router's
 marker count.
 
 .. list-table::
@@ -285,3 +286,33 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 56,975
      - 8,313.8
+   * - power recovery attempts 1 to 3 on release 1.3.1's routed database: threshold swaps, smaller clock leaves, fewer hold cells, downsizing (*Power recovery in the layout*)
+     - before 3e61f7e
+     - stage 7_1 (no routing), and 7_2 routed; power estimates, and sign-off ``--only power,ir`` on attempt 2 (logic 36.489 mW)
+     - +15.1 (attempt 1), +14.3 (2), +2.2 (3), flow's extraction
+     - 0
+     - +9.3 to +9.6
+     - incremental route of the changed nets: 6 to 15 over capacity, rerouted with their neighbours
+     - 0 router markers
+     - 56,975 to 57,446
+     - 8,319.7 (attempt 2)
+   * - first build of release 1.4 (*Power recovery in the layout*)
+     - before 3e61f7e
+     - to GDS and views; ``make POWER=1 check-clocks`` failed on ``scan_clk`` at SS (81.4 ps): the clock switches' OR gates had taken RVT
+     - +13.1 (flow)
+     - 0
+     - +9.3
+     - incremental route: 9 over capacity, rerouted with their neighbours
+     - 0 router markers
+     - 55,795
+     - 8,190.3
+   * - release 1.4 layout and whole sign-off of its configuration with ``--record`` (*Power recovery in the layout*)
+     - 3e61f7e
+     - to GDS and views, sign-off OPEN (29 passed, open on the power goal), own checks and views read-back
+     - +16.7 (sign-off, worst mode and corner)
+     - 0
+     - +8.9
+     - incremental route: 6 over capacity, rerouted with their neighbours
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,794
+     - 8,194.9

@@ -37,3 +37,23 @@ eggshell_cpr_eco,setup_slack_ns,0.029377
 eggshell_cpr_eco,synth_cells,47652
 eggshell_cpr_eco,timed_endpoints,38156
 eggshell_cpr_eco,wire_length_um,259759
+eggshell_cpr_power,bench_cycles,10176
+eggshell_cpr_power,bench_max_loop_cycles,31
+eggshell_cpr_power,bench_symbols_per_cycle,3.926
+eggshell_cpr_power,bench_symbols_per_valid_cycle,4
+eggshell_cpr_power,bench_traffic_end_ns,9352
+eggshell_cpr_power,bench_traffic_start_ns,219
+eggshell_cpr_power,cell_area_um2,8111.73
+eggshell_cpr_power,core_area_um2,18097.4
+eggshell_cpr_power,die_area_um2,18923.7
+eggshell_cpr_power,excepted_endpoints,4178
+eggshell_cpr_power,exceptions,20
+eggshell_cpr_power,hold_slack_ns,0.008894
+eggshell_cpr_power,logic_power_mw,36.1995
+eggshell_cpr_power,max_delays_ns,0.8
+eggshell_cpr_power,period_ns,0.909
+eggshell_cpr_power,power_mw,108.64
+eggshell_cpr_power,setup_slack_ns,0.016748
+eggshell_cpr_power,synth_cells,47652
+eggshell_cpr_power,timed_endpoints,38156
+eggshell_cpr_power,wire_length_um,259044

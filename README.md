@@ -9,22 +9,24 @@ cells and 14 SRAM macros.
 
 <img src="runs/eggshell_cpr_route.png" width="240" alt="Routed layout of eggshell_cpr">
 
-Release 1.3.1 rounds the phase interpolation of the blind phase search, as
-a functional ECO on the routed layout of release 1.2 (patches in `eco/`,
-run records *Rounded interpolation as a functional ECO* and *PHASE tests
-for the search unit's flags* in `runs/`). Its layout is release 1.3's, and
-it adds the tests of PHASE that release 1.3's sign-off lacked.
-`make signoff` on a clean checkout of a47ec91 ended in SIGNOFF PASS for
-both release 1.2's layout and the ECO, and every one of the project's own
-checks passed on both layouts. The commits of the releases and their
-release runs are in *Release runs* in `runs/`.
+Release 1.4 is release 1.3.1 with power taken out of its layout alone, a
+drop-in replacement for it: the function, the netlist's logic, the outline,
+the pins and the ports are release 1.3.1's, and so is the abstract, byte
+for byte. Threshold swaps by slack, smaller clock leaf buffers and fewer
+hold cells took the logic's power from 38.0 to 36.2 mW (run record
+*Power recovery in the layout* in `runs/`). The specification's goal for
+this release, 90% of release 1.3.1's logic power (34.2 mW), is missed and
+stays open in `signoff/pending`. Release 1.3.1 rounded the phase
+interpolation of the blind phase search, as a functional ECO on the routed
+layout of release 1.2 (patches in `eco/`). The commits of the releases and
+their release runs are in *Release runs* in `runs/`.
 
 ## Targets
 
-Release 1.3.1, measured on the whole sign-off of the ECO in `make signoff`
-on a clean checkout of a47ec91 and the project's own checks on the same
-build (run record *PHASE tests for the search unit's flags*), unless
-another run is named. Timing is at SS
+Release 1.4, measured on the whole sign-off of `signoff/eggshell_cpr_power.toml`
+on the layout that `make POWER=1 views` built from commit 3e61f7e, and the project's
+own checks on the same build (run record *Power recovery in the layout*),
+unless another run is named. Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and
 extracted parasitics, in both modes.
 
@@ -33,23 +35,25 @@ extracted parasitics, in both modes.
 | Throughput | 4 symbols per valid core cycle | 4 (3.93 symbols per cycle overall, bench `workload`) |
 | Corrector loop, 27 groups | at most 32 cycles | 31 cycles in every bench run |
 | Lane skew and clock offset | 8 blocks, +/-200 ppm, no lost or repeated symbol | none lost or repeated, on the RTL and the final netlist (bench `skew_ppm`, run record *Acceptance results*) |
-| Size | about 50,000 cells | 47,652 synthesized (release 1.2's netlist with the new cone), 54,124 placed |
-| Setup, both modes | slack of 0 or more | +29.4 ps (func, SS) |
-| Hold, both modes, SS and FF | slack of 0 or more | +9.7 ps (func and shift, FF) |
-| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 200.2 ps and 24.3 ps at SS, 94.6 ps and 9.9 ps at FF |
-| Clock skew | 80 ps in each domain | core_clk 34.6 ps, lane clocks at most 22.8 ps (functional constraints, SS); scan_clk 62.9 ps at SS and 29.8 ps at FF (shift constraints); every domain at SS and FF by `make check-clocks` |
-| Insertion delay | 350 ps on core_clk and each lane clock | 303.0 ps on core_clk at SS, lanes at most 162.8 ps |
+| Size | about 50,000 cells | 47,652 synthesized (release 1.2's netlist with the new cone), 52,943 placed (54,124 in release 1.3.1) |
+| Setup, both modes | slack of 0 or more | +16.7 ps (func, SS; +29.4 in release 1.3.1) |
+| Hold, both modes, SS and FF | slack of 0 or more | +8.9 ps (func and shift, FF; +9.7 in release 1.3.1) |
+| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 205.5 ps and 24.1 ps at SS, 97.0 ps and 11.5 ps at FF (`make POWER=1 check-gray`) |
+| Clock skew | 80 ps in each domain | core_clk 48.2 ps, lane clocks at most 24.5 ps (functional constraints, SS); scan_clk 62.7 ps at SS and 29.7 ps at FF (shift constraints); every domain at SS and FF by `make POWER=1 check-clocks` |
+| Insertion delay | 350 ps on core_clk and each lane clock | 316.4 ps on core_clk at SS (303.0 in release 1.3.1), lanes at most 164.5 ps (`make POWER=1 check-clocks`) |
 | Port budgets | lane inputs 1.2/0.15 ns, outputs 400 ps, control 450 ps | met (sign-off sdc, slack and clocks) |
-| SLVT share | at most 32% of cells | 11.5% of the final netlist (13.3% in the synthesis of the patched RTL) |
+| SLVT share | at most 32% of cells | 9.8% of the final netlist (13.3% in the synthesis of the patched RTL) |
 | Outline | about 1.6:1, die at most 18,924 um2 | die 109.512 x 172.800 um (1.58:1), 18,923.7 um2 |
-| Starting utilization | 52% | 51.1% (54.9% routed) |
-| Static IR drop | 3% per rail | 2.76% |
+| Starting utilization | 52% | 51.1% (54.2% routed) |
+| Static IR drop | 3% per rail | 2.75 (2.76% in release 1.3.1) |
 | Routing | M1 to M7, one M7 track in three free, power on M8 and M9 | no signal wire on a reserved track, M8 or M9 |
 | DRC and LVS | no error beyond a stock block's | 0 and clean |
-| Hand-off views | GDS, LEF, timing model, SDC for both modes, netlist | all built by `make ECO=1 views`; read back at sign-off's slack within 0.1 ps, model arcs within 0.7 ps of flat timing (`make ECO=1 views-check`) |
+| Hand-off views | GDS, LEF, timing model, SDC for both modes, netlist | all built by `make POWER=1 views`; read back at sign-off's slack within 0.1 ps, model arcs within 0.7 ps of flat timing (`make POWER=1 views-check`); the abstract equals release 1.3.1's byte for byte |
 | Interpolation error | rounded rule, at most 2.3 binary units from quantization | noiseless model at 9 test phases: worst 5 units for QPSK (4 offsets of 512), 4 for 16-QAM (`scripts/tracking_table.py`) |
-| ECO size, planned before the routed run | at most 150 cells removed, 500 added, 0 moved or resized, 1,200 nets rerouted | 150, 464, 0, 0 and 713 (sign-off `frozen` and `goals`) |
-| ECO frozen items | ports, pins, pin order, outline and clock tree of release 1.2 | unchanged (sign-off `frozen`) |
+| Release 1.3's ECO size, planned before the routed run | at most 150 cells removed, 500 added, 0 moved or resized, 1,200 nets rerouted | 150, 464, 0, 0 and 713 (sign-off `frozen` and `goals`) |
+| Release 1.3's ECO frozen items | ports, pins, pin order, outline and clock tree of release 1.2 | unchanged (sign-off `frozen` of the ECO) |
+| Release 1.4 frozen items | logic, ports, pins, pin order and outline of release 1.3.1 | unchanged (sign-off `frozen`) |
+| Power of the logic, release 1.4 | `power_mw` less `macro_power_mw` at most 90% of release 1.3.1's 38.0 mW, so 34.2 mW | 36.2 mW, missed (pending); the block 108.64 mW (110.44 in release 1.3.1), typical corner, sustained workload |
 
 ## Build and test
 
@@ -61,7 +65,7 @@ make ci-place                 # placement with its floorplan, scan and IR checks
 make picture                  # picture of the placed layout
 make views                    # routed GDS and the hand-off views in build/eggshell_cpr/views
 make views-check              # the views read back against sign-off's slack and flat timing (*Hand-off views* in views/)
-make signoff                  # clean rebuild of release 1.2's layout and of the ECO, both sign-offs and own checks
+make signoff                  # clean rebuild of releases 1.2, 1.3.1 and 1.4, their three sign-offs and own checks
 make own-checks               # the project's own checks alone, on the latest layout
 python3 model/gen_cases.py    # regenerates tests/cases from the reference model
 python3 model/test_model.py   # unit tests of the reference model
@@ -71,14 +75,26 @@ make eco                      # release 1.2's layout, then the ECO on it, to GDS
 make ECO=1 views              # any target with ECO=1 works on the ECO (build/eggshell_cpr_eco)
 make ECO=1 check-search-unit  # the search unit testbench, its broken copies and its coverage
 make cone-paths               # worst paths into the search unit's estimate (ECO=1 for release 1.3)
+
+make POWER=1 views            # release 1.4: the ECO's routed database with power recovered, to GDS and views
+make POWER=1 own-checks       # its own checks, with its abstract's pins against release 1.3.1's
+make POWER=1 power-estimate STAGE=7_2_power_eco  # power of a stage with the ECO's last sign-off activity
+make ECO=1 power-breakdown    # where the power goes, from the last sign-off run (POWER=1 for release 1.4)
+python3 scripts/test_power_breakdown.py  # tests of that script on made-up and broken inputs
 python3 scripts/tracking_table.py  # tracking error and outputs of the floored and rounded rules
 ```
 
-`make signoff` leaves release 1.2's build in `build/eggshell_cpr` and
-the ECO's in `build/eggshell_cpr_eco`, with the sign-off reports in
-`build/signoff`. CI runs the function checks of both configurations, the
-ECO's patched model, cases and search unit testbench, and the layout
-through placement.
+`make signoff` leaves release 1.2's build in `build/eggshell_cpr`, the
+ECO's in `build/eggshell_cpr_eco` and release 1.4's in
+`build/eggshell_cpr_power`, with the sign-off reports in `build/signoff`;
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars. CI runs
+the function checks of the first two configurations, the ECO's patched
+model, cases and search unit testbench, and the layout through placement.
+Of release 1.4's configuration it runs the lock check, which reads the
+configuration and compares its limits with the locked ones, and the tests
+of the power breakdown script. Release 1.4's RTL, bench and cases are the
+ECO's, whose function checks CI runs; its layout stages need the ECO's
+routed database, which CI does not build.
 
 Results go to `build/`, which is not committed.
 
@@ -98,10 +114,21 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-This is release 1.3.1 (*Eggshell-CPR release 1.3.1* in `doc/`), which
-hands over release 1.3's layout with better tests of PHASE in the ECO's
-testbench. Release 1.3 is release 1.2 (commit d8c707e) with the search
-unit's interpolation rounded, where 1.2 floored it, which halves the
+This is release 1.4 (*Eggshell-CPR release 1.4* in `doc/`), release
+1.3.1's layout with power recovered. Its stages, in `flow/power.mk` with
+`make POWER=1`, start from release 1.3.1's routed database and keep its
+logic, registers, outline, pins, ports and supply grid: 16,876 registers
+and logic cells took the RVT flavour where the setup slack allowed, 346
+leaf buffers of the `core_clk` trees became smaller, and 1,181 fewer
+hold cells remain; the router redrew only the nets whose pins changed. The
+constraints, period, uncertainties, port drivers and loads are unchanged.
+Its sign-off configuration, `signoff/eggshell_cpr_power.toml`, holds the
+logic, ports, pins, pin order and outline of release 1.3.1's routed DEF
+and sets the logic's power as a goal.
+
+Release 1.3.1 hands over release 1.3's layout with better tests of PHASE in
+the ECO's testbench. Release 1.3 is release 1.2 (commit d8c707e) with the
+search unit's interpolation rounded, where 1.2 floored it, which halves the
 quantization error of the phase estimate. The change is a functional ECO
 on release 1.2's routed database: the frozen RTL, model, cases, testbench,
 constraints and flow scripts are release 1.2's, `make` rebuilds its routed
@@ -118,27 +145,31 @@ row count when its buffer is full. The outline is fixed in the floorplan
 settings at a core of 106.056 x 170.640 um and a die of 109.512 x
 172.800 um.
 
-`make views` (release 1.2) and `make ECO=1 views` (releases 1.3 and 1.3.1) build the
-GDS, the LEF abstract with the reserved M7 tracks free, Liberty models at
-SS and FF, the final netlist, SPEF per corner and a stand-alone SDC for
-each mode at each corner. The abstracts and the models are also committed
-in `views/` and `views/eco/`, and sign-off proves them equal to a rebuild.
-`make views-check` reads the views back: its slack matches sign-off's
-within 0.1 ps in both modes at both corners, and the models' port arcs
-match flat timing within 0.7 ps, for both releases.
+`make views` (release 1.2), `make ECO=1 views` (releases 1.3 and 1.3.1)
+and `make POWER=1 views` (release 1.4) build the GDS, the LEF abstract with
+the reserved M7 tracks free, Liberty models at SS and FF, the final
+netlist, SPEF per corner and a stand-alone SDC for each mode at each
+corner. The abstracts and the models are also committed in `views/`,
+`views/eco/` and `views/power/`, and sign-off proves them equal to a
+rebuild. The three abstracts are the same file. `make views-check` reads
+the views back: its slack matches sign-off's within 0.1 ps in both modes at
+both corners, and the models' port arcs match flat timing within
+0.7 ps, for every release.
 
-`signoff/pending` is empty. In the ECO's configuration the mutants are
-drawn in the search unit alone, and 18 of the 20 control mutants drawn
-there are caught (bar 14) and 30 of 30 over the design (bar 26). The two
-survivors, stage flags with a reset value of 1, are listed in
-*Eggshell-CPR verification*.
+`signoff/pending` holds one row: release 1.4's goal for the logic's power,
+missed at 36.2 mW against 34.2 after three attempts (run record *Power
+recovery in the layout*). In the ECO's configuration, which release 1.4's
+follows for the function, the mutants are drawn in the search unit alone,
+and 18 of the 20 control mutants drawn there are caught (bar 14) and 30 of
+30 over the design (bar 26). The two survivors, stage flags with a reset
+value of 1, are listed in *Eggshell-CPR verification*.
 
 Further notes:
 
 - The block is one level, so no flat timing across a hierarchy is needed.
 - Known weaknesses of the design and the bench are listed in
   *Eggshell-CPR verification*, section Known weaknesses and misses, and
-  those of the views and the ECO in the release notes.
+  those of the views, the ECO and the power recovery in the release notes.
 
 ## Documents
 
@@ -146,5 +177,5 @@ The documents are reStructuredText in `doc/`: *Eggshell-CPR plan* (the
 specification, with the floorplan, clocking and budgets), *Eggshell-CPR
 interface* (ports, blocks, registers and resets), *Integration notes*,
 *Design review*, *Eggshell-CPR verification* and *Eggshell-CPR release
-1.3.1* (the release notes). The tools are described in
+1.4* (the release notes). The tools are described in
 *Tools* in `tools/`, and the run records are kept in `runs/`.
