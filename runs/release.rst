@@ -1,6 +1,67 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 1737d6f. A clean clone of it, with an empty HOME,
+ran ``make signoff SIGNOFF_FLAGS=--release``, which rebuilt release 1.2's
+layout, the ECO's and release 1.4's from the checkout and ran each
+configuration's sign-off with ``--release``, one after the other, with the
+project's own checks and the read-back of the views on the same build after
+each (``make -k own-checks views-check``, with ``ECO=1`` or ``POWER=1``).
+The routed DEFs of release 1.2 and the ECO were byte for byte those of the
+release runs of 1.3 and 1.3.1 (md5 5696956c and 40297d2b); release 1.4's
+has md5 e6a2f8ba, and its figures equal those recorded in ``signoff.csv``
+from the ``--record`` run on the layout built from 3e61f7e (the ``record``
+check passed 22 of 22 items). The whole run took 124 minutes.
+
+Release 1.2's configuration and the ECO's passed the release bars:
+
+.. code-block:: text
+
+    SIGNOFF PASS eggshell_cpr: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS eggshell_cpr_eco: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.4's configuration failed them on its open power goal alone, which
+``--release`` counts as a failure; every other check passed:
+
+.. code-block:: text
+
+    PASS  mutants      18 of 18 items passed, 208 s
+    PASS  frozen       5 of 5 items passed, 315 s
+    PASS  gatesim      24 of 24 items passed, 799 s
+    PASS  power        7 of 7 items passed, 871 s
+    PASS  clocks       22 of 22 items passed, 1017 s
+    PASS  ir           2 of 2 items passed, 1031 s
+    PASS  rtl          7 of 7 items passed, 1276 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail logic_power_mw: 36.2 (at most 34.2) [open: the logic draws 36.2 mW at best against 34.2 ...]
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL eggshell_cpr_power (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+So ``make signoff`` ended with an error, as it must while that goal is
+open. Every own check passed on all three builds, and all three read-backs
+passed. Release 1.4's:
+
+.. code-block:: text
+
+    check-scan PASS build/eggshell_cpr_power/6_final.v: 16 chains of 393 to 624 flops, 9059 flops in place, two capture pulses per running clock
+    check-xprop PASS build/eco/rtl/files.f: 2190 core cycles checked, 1026 groups and 125 responses out, three resets
+    check-slvt PASS: SLVT share within 32 % in 2 netlists
+    check-gray PASS SS: 8 buses, worst delay 205.5 ps, worst skew 24.1 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-gray PASS FF: 8 buses, worst delay 97.0 ps, worst skew 11.5 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-clocks PASS SS func: 5 of 5 clocks measured, worst insertion 316.4 ps, worst skew 48.2 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS FF func: 5 of 5 clocks measured, worst insertion 183.7 ps, worst skew 24.0 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-clocks PASS SS shift: 1 of 1 clocks measured, worst insertion 338.9 ps, worst skew 62.7 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS FF shift: 1 of 1 clocks measured, worst insertion 195.3 ps, worst skew 29.7 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-reserved-tracks PASS: 0 of 6884 M7 shapes on a reserved track, 59824 routed nets, in 6_final
+    check-abstract-pins PASS: 483 pins with 501 shapes and the size 109.512 BY 172.8 equal views/eco/eggshell_cpr.lef
+    own checks passed
+    views check passed
+
+The commits after 1737d6f change records and documents only.
+
 Release 1.3.1
 -------------
 

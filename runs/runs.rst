@@ -316,3 +316,13 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 55,794
      - 8,194.9
+   * - release 1.4 run, clean checkout, all three configurations (*Release runs*)
+     - 1737d6f
+     - three layouts to GDS, views, release bars (PASS for release 1.2 and the ECO, FAIL for release 1.4 on its open power goal alone), own checks on all three
+     - +16.7 (release 1.4, sign-off, worst mode and corner)
+     - 0
+     - +8.9
+     - as in the rows of 3e61f7e and 80bc522
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,794
+     - 8,194.9
