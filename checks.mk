@@ -15,7 +15,7 @@ RTL_FILES ?= rtl/files.f
 LAYOUT_STAGE ?= $(basename $(lastword $(sort $(wildcard $(RESULTS_DIR)/[3456]_*.odb))))
 ROUTED_STAGE ?= $(basename $(lastword $(sort $(wildcard $(RESULTS_DIR)/5_[2-9]_*.odb $(RESULTS_DIR)/6_*.odb))))
 
-OWN_CHECKS := check-scan check-xprop check-slvt check-gray check-clocks check-outline
+OWN_CHECKS := check-scan check-xprop check-slvt check-gray check-clocks check-outline check-reserved-fault
 
 .PHONY: own-checks $(OWN_CHECKS) check-slvt-synth clock-tree-report cone-paths
 
@@ -102,3 +102,16 @@ check-outline: | $(CHECKS_DIR)
 	@if [ -z "$(ROUTED_STAGE)" ]; then echo "check-reserved-tracks FAIL: no routed layout in $(RESULTS_DIR)"; exit 1; fi; \
 	STAGE_IN=$(ROUTED_STAGE) $(PNR) -exit -no_init flow/check_reserved_tracks.tcl > $(CHECKS_DIR)/reserved_tracks.log 2>&1; \
 	  status=$$?; grep -v -e '^read ' -e '^\[INFO' -e '^generated-by' $(CHECKS_DIR)/reserved_tracks.log; exit $$status
+
+# The reserved-track check on the same layout with a VDD wire drawn on a reserved track: it must fail and
+# name that wire.
+check-reserved-fault: | $(CHECKS_DIR)
+	@if [ -z "$(ROUTED_STAGE)" ]; then echo "check-reserved-fault FAIL: no routed layout in $(RESULTS_DIR)"; exit 1; fi; \
+	RESERVED_FAULT=supply STAGE_IN=$(ROUTED_STAGE) $(PNR) -exit -no_init flow/check_reserved_tracks.tcl \
+	  > $(CHECKS_DIR)/reserved_fault.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^  VDD supply at ' $(CHECKS_DIR)/reserved_fault.log \
+	  && grep -q '^check-reserved-tracks FAIL' $(CHECKS_DIR)/reserved_fault.log; then \
+	  echo "check-reserved-fault PASS: the check failed on the VDD wire drawn on a reserved track"; \
+	else \
+	  echo "check-reserved-fault FAIL: the check did not fail on a VDD wire on a reserved track (exit $$status)"; exit 1; \
+	fi

@@ -1,4 +1,6 @@
-# Signal wires off the M7 tracks reserved for the chip's buses
+# Wires off the M7 tracks reserved for the chip's buses: signal wires and vias, and the supply nets'
+# special wires and vias. With RESERVED_FAULT=supply, a VDD wire is first drawn on a reserved track of
+# the database in memory, so that the check is seen to fail on it; nothing is written back.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -46,23 +48,22 @@ proc covers_reserved {low high} {
   return [expr {$first > $low && $first < $high}]
 }
 
-# M7 box of a via shape, from its definition placed at the shape's centre
-proc via_m7_box {shape} {
-  set via [$shape getTechVia]
-  if {$via eq "NULL"} {
-    set via [$shape getVia]
+source $flow_dir/m7_shapes.tcl
+
+# A supply wire on a reserved track, drawn only to see the check fail
+if {[info exists ::env(RESERVED_FAULT)] && $::env(RESERVED_FAULT) ne ""} {
+  if {$::env(RESERVED_FAULT) ne "supply"} {
+    error "RESERVED_FAULT is supply or unset, not $::env(RESERVED_FAULT)"
   }
-  set bbox [$via getBBox]
-  set dx [expr {([$shape xMin] + [$shape xMax] - [$bbox xMin] - [$bbox xMax]) / 2}]
-  foreach box [$via getBoxes] {
-    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7"} {
-      return [list [expr {[$box xMin] + $dx}] [expr {[$box xMax] + $dx}]]
-    }
-  }
-  return {}
+  set core [$block getCoreArea]
+  set centre [expr {$reserved_offset + (([$core xMin] + [$core dx] / 2 - $reserved_offset) / $period) * $period}]
+  set half [expr {[$m7 getWidth] / 2}]
+  set fault_wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+  odb::dbSBox_create $fault_wire $m7 [expr {$centre - $half}] [$core yMin] [expr {$centre + $half}] [$core yMax] STRIPE
+  puts [format "Fault: a VDD wire drawn on the reserved M7 track at x %.3f um" [ord::dbu_to_microns $centre]]
 }
 
-# Wires
+# Signal wires
 set routed_nets 0
 set m7_shapes 0
 set offenders {}
@@ -80,7 +81,8 @@ foreach net [$block getNets] {
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
-      set range [via_m7_box $shape]
+      set box [via_m7_box $shape]
+      set range [expr {[llength $box] ? [list [lindex $box 0] [lindex $box 2]] : {}}]
     } elseif {[[$shape getTechLayer] getName] eq "M7"} {
       set range [list [$shape xMin] [$shape xMax]]
     } else {
@@ -96,24 +98,54 @@ foreach net [$block getNets] {
     }
   }
 }
+# Supply wires
+# Special wires on M7 and the M7 part of each special via, placed at the via's origin.
+set supply_nets 0
+set supply_m7_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  incr supply_nets
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set ranges {}
+      foreach box [sbox_m7_boxes $sbox] {
+        lappend ranges [list [lindex $box 0] [lindex $box 2]]
+      }
+      foreach range $ranges {
+        incr supply_m7_shapes
+        if {[covers_reserved {*}$range]} {
+          lappend offenders [format "%s supply at x %.3f to %.3f um, y %.3f um" [$net getName] \
+            [ord::dbu_to_microns [lindex $range 0]] [ord::dbu_to_microns [lindex $range 1]] [ord::dbu_to_microns [$sbox yMin]]]
+        }
+      }
+    }
+  }
+}
+if {$supply_m7_shapes == 0} {
+  lappend failures "no supply wire or via on M7 in $stage"
+}
+incr m7_shapes $supply_m7_shapes
+
 if {$routed_nets == 0} {
   lappend failures "no signal net is routed in $stage"
 }
 
 puts [format "M7: pitch %.3f um, reserved centre lines at %.3f um plus multiples of %.3f um" \
   [ord::dbu_to_microns $pitch] [ord::dbu_to_microns $reserved_offset] [ord::dbu_to_microns $period]]
-puts "$routed_nets routed signal nets, $m7_shapes wires and vias on M7, [llength $offenders] on a reserved track"
+puts "$routed_nets routed signal nets and $supply_nets supply nets, $m7_shapes wires and vias on M7 ($supply_m7_shapes of the supply), [llength $offenders] on a reserved track"
 foreach offender [lrange $offenders 0 19] {
   puts "  $offender"
 }
 if {[llength $offenders] > 0} {
-  lappend failures "[llength $offenders] signal wires or vias on reserved M7 tracks"
+  lappend failures "[llength $offenders] wires or vias on reserved M7 tracks"
 }
 foreach failure $failures {
   puts "FAIL $failure"
 }
 set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
-puts "check-reserved-tracks $verdict: [llength $offenders] of $m7_shapes M7 shapes on a reserved track, $routed_nets routed nets, in $stage"
+puts "check-reserved-tracks $verdict: [llength $offenders] of $m7_shapes M7 shapes on a reserved track, $routed_nets routed signal nets and $supply_nets supply nets, in $stage"
 if {$verdict ne "PASS"} {
   exit 1
 }
