@@ -40,6 +40,21 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_power.toml
 SIGNOFF_OUT := build/signoff/$(DESIGN)_power
 CHECKS_DIR := build/checks_power
 endif
+# Supply grid change
+# With GRID=1 every target works on release 1.5's layout in build/$(DESIGN)_grid, which starts from
+# release 1.4's routed database and keeps its cells and placement: the logic is the ECO's.
+GRID ?=
+ifneq ($(GRID),)
+RESULTS_DIR := build/$(DESIGN)_grid
+TOP_BUILD := build/$(DESIGN)_eco
+SYNTH_FILE_LIST := $(ECO_SOURCE)/rtl/files.f
+RTL_FILES := $(ECO_SOURCE)/rtl/files.f
+SCAN_CHAINS := $(BASE_DIR)/3_2_scan_stitch.chains
+FLOORPLAN_DEF := $(BASE_DIR)/2_2_scan_swap.def
+SIGNOFF_CONFIG := signoff/$(DESIGN)_grid.toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)_grid
+CHECKS_DIR := build/checks_grid
+endif
 RESULTS_DIR ?= $(BASE_DIR)
 
 # The tools and the synthesis steps
@@ -100,7 +115,9 @@ $(eval $(call stage,5_1_global_route,4_2_repair,flow/global_route.tcl $(TIMED),g
 $(eval $(call stage,5_2_detail_route,5_1_global_route,flow/detail_route.tcl $(TIMED),detail_route))
 $(eval $(call stage,5_3_eco,5_2_detail_route,flow/eco.tcl $(TIMED),eco))
 $(eval $(call stage,5_4_fill,5_3_eco,flow/fill.tcl,fill))
-ifneq ($(POWER),)
+ifneq ($(GRID),)
+include flow/grid.mk
+else ifneq ($(POWER),)
 include flow/power.mk
 else ifeq ($(ECO),)
 $(eval $(call stage,6_final,5_4_fill,flow/final.tcl $(TIMED),final))
@@ -279,7 +296,7 @@ eco:
 
 # Sign-off
 # A clean rebuild of every stage to GDS and the views, then the sign-off command and the project's own
-# checks, for the frozen design, the ECO and the power recovery in turn. Those checks join by adding
+# checks, for the frozen design, the ECO, the power recovery and the supply grid change in turn. Those checks join by adding
 # their targets to SIGNOFF_CHECKS. SIGNOFF_FLAGS passes options to the command, such as --release.
 SIGNOFF_CHECKS ?=
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -287,12 +304,13 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(BASE_DIR) build/$(DESIGN)_eco build/$(DESIGN)_power $(ECO_SOURCE)
+	rm -rf $(BASE_DIR) build/$(DESIGN)_eco build/$(DESIGN)_power build/$(DESIGN)_grid $(ECO_SOURCE)
 	status=0; \
 	{ $(MAKE) views route-picture && $(MAKE) -k signoff-run signoff-checks; } || status=1; \
 	{ $(MAKE) eco-source && $(MAKE) ECO=1 views route-picture && $(MAKE) ECO=1 -k signoff-run signoff-checks; } \
 	  || status=1; \
 	{ $(MAKE) POWER=1 views route-picture && $(MAKE) POWER=1 -k signoff-run signoff-checks; } || status=1; \
+	{ $(MAKE) GRID=1 views route-picture && $(MAKE) GRID=1 -k signoff-run signoff-checks; } || status=1; \
 	exit $$status
 
 signoff-run:
@@ -307,6 +325,37 @@ signoff-checks:
 .PHONY: power-breakdown
 power-breakdown:
 	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_OUT) --nets 5
+
+# Static drop
+# ir-breakdown: where the drop of the last sign-off run of this configuration builds up, along the path
+# to the worst pin of each net, from the run's ir files and the resistances of the same grid, with a
+# picture of the drop for the worse net. grid-ir: the drop of a layout stage at the powers, resistances
+# and feeds of a sign-off run's ir check (IR_INPUTS), with its breakdown, to judge a change of the grid
+# before routing.
+IR_DIR := build/ir/$(notdir $(SIGNOFF_OUT))
+IR_INPUTS ?= build/signoff/$(DESIGN)_power
+IR_STAGE ?= 8_1_grid
+.PHONY: ir-breakdown grid-ir
+
+ir-breakdown:
+	@mkdir -p $(IR_DIR)
+	for net in VDD VSS; do \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) NETS=$$net OUT=$(IR_DIR) DECK=1 \
+	    openroad -exit -no_init -no_splash -threads 1 flow/ir_network.tcl 2>&1 | tee $(IR_DIR)/network_$$net.log \
+	    || exit 1; \
+	done
+	python3 scripts/ir_breakdown.py --signoff $(SIGNOFF_OUT) --network $(IR_DIR) --picture $(IR_DIR)/drop.png \
+	  --tsv $(IR_DIR)/path.tsv 2>&1 | tee $(IR_DIR)/breakdown.txt
+
+grid-ir:
+	@mkdir -p $(RESULTS_DIR)/ir_$(IR_STAGE)/ir $(RESULTS_DIR)/logs
+	for net in VDD VSS; do \
+	  SIGNOFF_OUT=$(IR_INPUTS) NETS=$$net OUT=$(RESULTS_DIR)/ir_$(IR_STAGE)/ir DEF=$(RESULTS_DIR)/$(IR_STAGE).def DECK=1 \
+	    openroad -exit -no_init -no_splash -threads 1 flow/ir_network.tcl 2>&1 | tee $(RESULTS_DIR)/logs/ir_$(IR_STAGE)_$$net.log \
+	    || exit 1; \
+	done
+	python3 scripts/ir_breakdown.py --signoff $(IR_INPUTS) --ir $(RESULTS_DIR)/ir_$(IR_STAGE)/ir \
+	  --network $(RESULTS_DIR)/ir_$(IR_STAGE)/ir 2>&1 | tee $(RESULTS_DIR)/ir_$(IR_STAGE)/breakdown.txt
 
 clean-layout:
 	rm -rf $(RESULTS_DIR)/2_* $(RESULTS_DIR)/3_* $(STAMPS)
