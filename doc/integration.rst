@@ -10,7 +10,10 @@ The figures on this page come from the routed layout built from commit
 is named. Release 1.3 changes only the search unit's interpolation, as a
 functional ECO on that layout (section Release 1.3 below), and every figure
 here holds for it too unless that section says otherwise. Release 1.3.1
-adds tests only, so its layout and views are release 1.3's. A clean rebuild of a later commit gives the same layout as long
+adds tests only, so its layout and views are release 1.3's. Releases 1.4
+(power recovered in the layout) and 1.5 (a metal-only change of the supply
+grid) keep the ports, pins, outline and abstract; the supply current,
+static drop and clock insertion below are release 1.5's. A clean rebuild of a later commit gives the same layout as long
 as the RTL, constraints and flow scripts are unchanged, and the release
 record states whether it did.
 
@@ -72,8 +75,11 @@ The block routes signals on M2 to M7. M7 runs vertically with a pitch of
 origin. The block uses only two tracks in three, at x = 0.016 + 0.192 k
 and x = 0.080 + 0.192 k. The third, at x = 0.144 + 0.192 k, is left free
 over the whole block for chip-level buses, and the LEF abstract leaves
-those tracks open. The project's own check ``make check-reserved-tracks``
-found no M7 shape of the layout on a reserved track (0 of 7,470).
+those tracks open. The supply grid's M7 stitches keep to the first two
+tracks as well. The project's own reserved-track check, which ``make
+GRID=1 check-outline`` runs, found no M7 wire or via of release 1.5's
+layout, signal or supply, on a reserved track (0 of 13,574, 7,546 of them
+the supply's).
 
 M8 and M9 carry only power. The supply pins are the M9 straps, 1.6 um
 wide, running the height of the core (y 1.071 to 171.729):
@@ -93,16 +99,75 @@ The chip grid connects to them from above.
 Supply current and static drop
 ------------------------------
 
-On the sustained workload at the typical corner (0.7 V), release 1.4 draws
-108.64 mW, 36.2 mW of it in the logic and 72.44 mW in the macros
-(sign-off's power check, the whole sign-off of its configuration on the layout built from 3e61f7e). That is 155 mA into ``VDD`` and the
-same out of ``VSS``; fed evenly over its ten straps, each net's strap
-carries about 15.5 mA. With both nets fed at their M9 straps, the
-static drop inside the block is at most 19.28 mV, 2.75% of the supply
-(sign-off's ``ir`` check, the worse of the two nets). Of the
-specification's 3% at the cells, 0.25% (1.7 mV) is therefore left
-for the chip's grid and bumps down to the block's straps. Release 1.3.1
-drew 110.44 mW (158 mA) with a drop of 2.76% (19.3 mV).
+On the sustained workload at the typical corner (0.7 V), release 1.5 draws
+108.66 mW, 72.44 mW of it in the macros (sign-off's ``power`` check, the
+whole sign-off of its configuration on the layout built from f1e757f).
+That is 155.2 mA into ``VDD`` and the same out of ``VSS``. The straps do
+not share it evenly: the ir check's currents give each M9 strap, by its
+centre x (um), in mA:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``VDD`` strap
+     - 2.728
+     - 13.528
+     - 24.328
+     - 35.128
+     - 45.928
+     - 56.728
+     - 67.528
+     - 78.328
+     - 89.128
+     - 99.928
+   * - current
+     - 24.4
+     - 16.3
+     - 8.0
+     - 22.9
+     - 9.7
+     - 7.3
+     - 7.6
+     - 8.4
+     - 20.7
+     - 30.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``VSS`` strap
+     - 8.128
+     - 18.928
+     - 29.728
+     - 40.528
+     - 51.328
+     - 62.128
+     - 72.928
+     - 83.728
+     - 94.528
+     - 105.328
+   * - current
+     - 35.9
+     - 8.2
+     - 15.5
+     - 17.8
+     - 7.8
+     - 7.1
+     - 7.8
+     - 11.6
+     - 31.1
+     - 12.5
+
+The straps over the memories carry the most: the west edge's lane
+memories and the symbol delay memories at the east edge. With both nets
+fed at their M9 straps, the static drop inside the block is at most
+9.37 mV, 1.34% of the supply (sign-off's ``ir`` check, ``VSS``; ``VDD``
+8.99 mV, 1.29%). The block's share of the specification's 3% at the cells
+is 2.0% (14.0 mV), and the chip's grid and bumps down to the block's
+straps keep 1.0%, 7.0 mV, which for 155 mA is about 45 milliohms from the
+bumps to the straps of each net (*Eggshell-CPR plan*, section Power grid).
+Measured, the block leaves the chip 11.6 mV, but the chip should plan for
+its 7.0 mV. Release 1.4 dropped 19.28 mV (2.75%) and left the chip 1.7 mV.
 
 Two instances
 -------------
@@ -148,13 +213,14 @@ bounded to 800 ps with a bit-to-bit skew of at most 300 ps.
 
 Insertion delay inside the block, from the clock pin to the register and
 memory clock pins, for balancing at the chip level. Figures are late
-arrivals with the 5% derate, from ``make POWER=1 check-clocks`` on the
-layout of release 1.4 with extracted parasitics (run record *Power recovery
-in the layout*); the functional clocks are read with the functional
-constraints and ``scan_clk`` with the shift constraints. Release 1.4's
-smaller ``core_clk`` leaves put its last register 13.4 ps later at SS than
-in release 1.3.1 (303.0 ps) and 4.0 ps later at FF; the lane clocks moved
-by at most 2.7 ps and ``scan_clk`` by under 1 ps:
+arrivals with the 5% derate, from ``make GRID=1 check-clocks`` on the
+layout of release 1.5 with extracted parasitics (run record *Supply
+grid*); the functional clocks are read with the functional constraints and
+``scan_clk`` with the shift constraints. Release 1.5's new supply stitches
+and rerouted nets put the last ``core_clk`` register 2.1 ps later at SS
+than release 1.4 (316.4 ps) and 1.4 ps later at FF; the lane clocks and
+``scan_clk`` moved by under 1 ps. Release 1.4's smaller ``core_clk``
+leaves had put it 13.4 ps later at SS than release 1.3.1 (303.0 ps):
 
 .. list-table::
    :header-rows: 1
@@ -163,28 +229,28 @@ by at most 2.7 ps and ``scan_clk`` by under 1 ps:
      - SS, first and last (ps)
      - FF, first and last (ps)
    * - ``core_clk``
-     - 268.3 to 316.4
-     - 159.8 to 183.7
+     - 269.7 to 318.5
+     - 160.6 to 185.1
    * - ``lane0_rclk``
-     - 140.0 to 164.5
-     - 79.7 to 94.5
+     - 140.3 to 164.8
+     - 79.8 to 94.7
    * - ``lane1_rclk``
-     - 139.1 to 163.6
-     - 78.5 to 94.3
+     - 139.2 to 163.8
+     - 78.5 to 94.4
    * - ``lane2_rclk``
-     - 144.2 to 161.0
-     - 82.2 to 92.1
+     - 144.3 to 161.1
+     - 82.3 to 92.2
    * - ``lane3_rclk``
-     - 144.2 to 162.5
-     - 82.1 to 93.4
+     - 144.4 to 162.8
+     - 82.1 to 93.6
    * - ``scan_clk``, shift
-     - 276.2 to 338.9
-     - 165.6 to 195.3
+     - 277.0 to 339.6
+     - 166.1 to 195.6
 
 In shift ``scan_clk`` clocks every register and memory of the block,
 through the five clock switches, so the tester's or the chip's test clock
-sees one tree with the insertion above and a spread of 62.7 ps at SS and
-29.7 ps at FF. The scan ports' budgets (2 ns each way of the 10 ns period)
+sees one tree with the insertion above and a spread of 62.6 ps at SS and
+29.5 ps at FF. The scan ports' budgets (2 ns each way of the 10 ns period)
 count from the mean arrival of ``scan_clk`` at the registers, not from the
 pin. In capture the registers take the functional clocks, with the
 figures of the rows above.
@@ -239,9 +305,12 @@ Views
 -----
 
 The abstract and the timing models at SS and FF are committed in
-``views/`` (release 1.2) and ``views/eco/`` (release 1.3), and
-``make views`` and ``make ECO=1 views`` build them with the GDS, the final
-netlist, the parasitics and an SDC for each mode at each corner. *Hand-off views* (in ``views/``)
+``views/`` (release 1.2), ``views/eco/`` (release 1.3), ``views/power/``
+(release 1.4) and ``views/grid/`` (release 1.5), and ``make views``,
+``make ECO=1 views``, ``make POWER=1 views`` and ``make GRID=1 views``
+build them with the GDS, the final netlist, the parasitics and an SDC for
+each mode at each corner. The four abstracts are the same file byte for
+byte. *Hand-off views* (in ``views/``)
 describes each file and what a chip's timer needs to read them, and
 ``make views-check`` reads them back as a chip would.
 

@@ -765,7 +765,7 @@ Power grid
    * - M7
      - single-track stitches from M6 to M8
      - 0.032 um
-     - 5.376 um
+     - 1.344 um (5.376 um up to release 1.4)
    * - M8
      - mesh
      - 1.6 um
@@ -777,9 +777,10 @@ Power grid
 
 The M4 supply stripes of each macro join the M5 straps that cross it. M6
 and M8 both run east to west, so narrow M7 wires join them. Each stitch is
-one minimum-width wire on a routing track. The stitch pitch is 28 periods
-of three tracks, and VDD and VSS take the first two tracks of a period, so
-the stitches never touch a reserved track. A wider strap would need the
+one minimum-width wire on a routing track. The stitch pitch is a whole
+number of periods of three tracks (28 up to release 1.4, 7 since release
+1.5), and VDD and VSS take the first two tracks of a period, so the
+stitches never touch a reserved track. A wider strap would need the
 reserved tracks' spacing.
 
 Static IR drop must stay within 3% of the 0.7 V supply on each rail. The
@@ -789,8 +790,30 @@ analysis feeds both nets from their M9 pins, gives each ``fakeram_32x46``
 107.2 mW, 25.0 mW of it in the macros. The platform gives M8 and M9 no
 resistance, so the flow reads it from the kit's extraction rules before the
 analysis. The stitch pitch sets the drop most. On the first synthesized
-netlist a pitch of 10.75 um gave 2.9% and 5.38 um gave 1.9%, so we use the
-finer one.
+netlist a pitch of 10.75 um gave 2.9% and 5.38 um gave 1.9%, so the first
+releases used the finer one.
+
+The 3% is counted at the cells, and the block sits under the chip's grid,
+whose drop from the bumps down to the block's M9 straps adds to the
+block's own, so the two levels share it. The block takes at most 2.0%
+(14.0 mV) and the chip's grid keeps 1.0% (7.0 mV). The block's figure is
+the drop from its M9 pins to its cells at sign-off's powers, with each net
+fed over all of its M9 straps. The split follows the currents: each net
+carries about 155 mA, which the chip's grid must bring to ten straps
+1.6 um wide within 7.0 mV, about 45 milliohms from the bumps to the straps
+of a net, while the block's share leaves room for its 14 memories, which
+draw two thirds of the current at a few places. Release 1.4 dropped 2.75%
+inside the block and left the chip 0.25%, too little for a grid that must
+also feed other blocks.
+
+The sign-off of release 1.4 showed where its drop builds up (run record
+*Supply grid*): both nets' worst pin is the same memory of the symbol
+delay line, and on VDD 74% of its 19.28 mV lay in the M7 stitches and
+their cuts between M8 and M6, on VSS 39% of 18.26 mV, with the M6 straps
+and the memories' M4 stripes taking most of the rest. That confirms that
+the stitches set the drop most at this power. Release 1.5 puts a stitch of
+each net every 1.344 um, in metal alone on release 1.4's routed database,
+and its sign-off gives 1.34% (9.37 mV on VSS, 8.99 mV on VDD).
 
 Timing budgets
 --------------

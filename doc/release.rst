@@ -1,5 +1,139 @@
-Eggshell-CPR release 1.4
+Eggshell-CPR release 1.5
 ========================
+
+Release 1.5 hands over one routed ``eggshell_cpr``, the IQ-correcting
+carrier phase recovery block of the 60 GHz backhaul receiver, hardened in
+ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks and 14 SRAM macros. It
+is release 1.4 with its supply grid changed in metal alone, as a drop-in
+replacement: the cells, their places, the fill, the logic, the clock tree,
+the outline, the pins and the ports are release 1.4's, and its abstract is
+release 1.4's byte for byte. Its static drop is 1.34% of the supply
+against release 1.4's 2.75%, within the block's share of 2.0%. Release 1.5
+is the commit that adds these notes, and *Release runs* in ``runs/``
+names it.
+
+Changes from release 1.4
+------------------------
+
+The RTL, model, cases, testbench, constraints and the scripts of releases
+1.2, 1.3 and 1.4 are unchanged, and ``make signoff`` still rebuilds their
+routed DEFs byte for byte. Two new layout stages (``flow/grid.mk``, ``make
+GRID=1``) start from release 1.4's routed database (run record *Supply
+grid*):
+
+- Each supply net gets an M7 stitch between its M8 and M6 straps every
+  1.344 um, where it had one every 5.376 um: 57 new stitches a net, each
+  with the cut arrays of the old ones, on the first two tracks of a
+  three-track period, so that every third M7 track stays free for the
+  chip.
+- The 146 signal nets that had an M7 wire or via in the way were routed
+  again, with no router violation; sign-off counts 202 rerouted nets.
+- No cell was added, removed, moved or resized, and the M9 straps, which
+  are the pins, keep their shapes.
+
+The own reserved-track check now holds the supply wires off the reserved
+tracks too, and a new own check draws a supply wire on a reserved track
+and must see it fail.
+
+Static drop
+-----------
+
+The specification allows 3% of the supply at the cells, and the block's
+drop adds to that of the chip's grid above it. *Eggshell-CPR plan*,
+section Power grid, gives the block 2.0% (14.0 mV) and the chip's grid
+1.0% (7.0 mV). From the sign-off's ``ir`` check at the typical corner on
+the sustained workload (release 1.4: the whole sign-off of its
+configuration on the layout rebuilt from 8aa374d; release 1.5: the whole
+sign-off of its configuration on the layout built from f1e757f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - static drop, worse net
+     - 2.755% (19.28 mV, VDD)
+     - 1.339% (9.37 mV, VSS)
+   * - ``VDD``, ``VSS``
+     - 19.28 mV, 18.26 mV
+     - 9.00 mV, 9.37 mV
+   * - worst place, both nets
+     - a symbol delay memory at the east edge
+     - the same memories
+   * - ``power_mw``
+     - 108.640
+     - 108.659
+
+The breakdown of release 1.4's drop showed 74% of the worse net's drop in
+the M7 stitches and their cuts at the symbol delay memories, where six
+memories stand together (run record *Supply grid*).
+
+Views
+-----
+
+``make GRID=1 views`` builds every view of release 1.5 from a clean
+checkout, into ``build/eggshell_cpr_grid/views``. The abstract and the two
+timing models are also committed in ``views/grid/``, and sign-off's rebuilt
+check proves the committed copies equal to the ones built. The abstract is
+release 1.4's byte for byte, and ``make GRID=1 check-abstract-pins``
+compares its pins, shapes and size with release 1.4's. The timing models
+are new: their tables differ from release 1.4's in many entries, after the
+rerouted nets and the stitches beside signal wires (how far each arc moved
+was not tabulated). The list of views and what a chip's timer
+needs to read them are as for release 1.4 (section Views below and
+*Hand-off views* in ``views/``), and the supply currents per strap are in
+*Integration notes*.
+
+Sign-off
+--------
+
+The whole sign-off of ``signoff/eggshell_cpr_grid.toml`` on the layout
+that ``make GRID=1 views`` built from f1e757f passed 30 checks, among them
+``frozen`` (base layers, logic, clock tree, ports, pins, pin order and
+outline of release 1.4), ``slack``, ``clocks``, ``power``, ``ir``,
+``drc``, ``lvs``, ``equiv``, ``gatesim``, ``mutants`` (18 of 18) and
+``goals`` (the drop within 2.0%); ``record`` failed since the new
+configuration had no row yet. The ``--record`` run that followed on the
+same layout wrote the rows, and its verdict is in the run record. Every own
+check passed on that layout, among them ``scan_clk`` in shift, the
+reserved tracks with the supply wires, the check's failure on a supply
+wire drawn on a reserved track, and the abstract's pins. The release bars
+on a clean checkout of the release, where ``make signoff`` rebuilds all
+four layouts, are in *Release runs*.
+
+Acceptance
+----------
+
+``make GRID=1 check-gray`` gives 205.5 ps and 24.1 ps at SS, 97.0 ps and
+11.5 ps at FF on release 1.5's layout, as on release 1.4's, and its
+sign-off ran every bench run on the ECO's RTL, its synthesized netlist and
+release 1.5's final netlist.
+
+Open items and weaknesses
+-------------------------
+
+These stand at this release, with those of release 1.4 below, which it
+keeps unless named here.
+
+- Release 1.4's goal for the logic's power stays open in its own
+  configuration (36.2 mW against 34.2); release 1.5 keeps that power
+  (108.66 mW) and sets no power goal of its own.
+- Setup slack at SS is +16.0 ps, 0.7 ps less than release 1.4's, from the
+  rerouted nets and the stitches' coupling.
+- The drop is static and at the typical corner's power; dynamic drop,
+  current density and the memories' own grids were not checked, and the
+  memories' power is what their views and the limits state.
+- The chip's 1.0% is a budget for its grid, not a figure of ours.
+- The breakdown after the change still points at the M8 mesh and at the
+  memories' M4 stripes; wider M8 straps and denser straps over the
+  memories were not tried.
+- The deck's markers in rules that stock blocks break too grew from
+  19,364 to 26,738 on the windows it ran, with the new cut arrays; they
+  are not judged.
+
+Release 1.4
+-----------
 
 Release 1.4 hands over one routed ``eggshell_cpr``, the IQ-correcting
 carrier phase recovery block of the 60 GHz backhaul receiver, hardened in
@@ -8,11 +142,11 @@ is release 1.3.1 with power taken out of the layout alone, as a drop-in
 replacement: the function, the netlist's logic and register names, the
 outline, the pins and the ports are release 1.3.1's, and its abstract is
 release 1.3.1's byte for byte, so a chip takes its abstract and timing
-models in place of the old ones. Release 1.4 is the commit that adds these
-notes, and *Release runs* in ``runs/`` names it.
+models in place of the old ones. Release 1.4 is commit 1737d6f, and its
+release run is in *Release runs* in ``runs/``.
 
 Changes from release 1.3.1
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL, model, cases, testbench, constraints and the scripts of releases
 1.2 and 1.3 are unchanged, and ``make signoff`` still rebuilds both earlier
@@ -38,7 +172,7 @@ The logic's power fell from 38.000 to 36.200 mW and the block's from
 90% of release 1.3.1's logic power, 34.2 mW, is missed and stays open.
 
 Power
------
+~~~~~
 
 From the sign-off's ``power`` check at the typical corner on the sustained
 workload (release 1.3.1: its release run; release 1.4: the whole sign-off
@@ -74,7 +208,7 @@ neither. The static drop is 2.75% (19.28 mV) against 2.76%, and
 before and after, and the attempts.
 
 Views
------
+~~~~~
 
 ``make POWER=1 views`` builds every view of release 1.4 from a clean
 checkout, into ``build/eggshell_cpr_power/views``. The abstract and the two
@@ -113,7 +247,7 @@ would. The pins, outline, reserved tracks, supply straps and clock
 insertion delays for the chip are in *Integration notes*.
 
 Sign-off
---------
+~~~~~~~~
 
 The whole sign-off of ``signoff/eggshell_cpr_power.toml`` with
 ``--record``, on the layout that ``make POWER=1 views`` built from
@@ -131,7 +265,7 @@ are in *Release runs*; the power configuration fails them on its open
 item.
 
 Acceptance
-----------
+~~~~~~~~~~
 
 Both results that the specification asks for are in the run record
 *Acceptance results* for release 1.2: the Gray pointer buses at SS and FF
@@ -145,7 +279,7 @@ its final netlist. For release 1.4, ``make POWER=1 check-gray`` gives
 RTL, its synthesized netlist and release 1.4's final netlist.
 
 Open items and weaknesses
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These stand at this release.
 

@@ -10,7 +10,8 @@ that sign-off compares in later runs are in ``signoff.csv``, which
 fourth whole run, and the fifth and sixth whole runs held them. The ECO's
 rows there come from a ``--record`` run of ``signoff/eggshell_cpr_eco.toml``
 on the layout of a6bb032, and release 1.4's from a ``--record`` run of
-``signoff/eggshell_cpr_power.toml`` on the layout built from 3e61f7e. Overflow is the global router's, and DRC is the router's
+``signoff/eggshell_cpr_power.toml`` on the layout built from 3e61f7e, and release 1.5's from a ``--record`` run of
+``signoff/eggshell_cpr_grid.toml`` on the layout built from f1e757f. Overflow is the global router's, and DRC is the router's
 marker count.
 
 .. list-table::
@@ -323,6 +324,36 @@ marker count.
      - 0
      - +8.9
      - as in the rows of 3e61f7e and 80bc522
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,794
+     - 8,194.9
+   * - release 1.4 rebuilt and its whole sign-off, for the drop's breakdown (*Supply grid*)
+     - 8aa374d
+     - layout to GDS (DEF md5 e6a2f8ba), sign-off FAIL only on ``rebuilt`` (views not yet built) with ``goals`` open, 29 passed, ``record`` 22 of 22; own checks
+     - +16.7 (sign-off, worst mode and corner)
+     - 0
+     - +8.9
+     - as in the row of 3e61f7e
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,794
+     - 8,194.9
+   * - release 1.5 supply stitches every 1.344 um, judged before routing by ``make GRID=1 grid-ir`` (*Supply grid*)
+     - f1e757f
+     - grid stage ``8_1_grid``: drop 8.996 mV on VDD, 9.371 mV on VSS (1.34%) at release 1.4's powers
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 55,794
+     - 8,194.9
+   * - release 1.5 layout, whole sign-off of its configuration and own checks (*Supply grid*)
+     - f1e757f
+     - to GDS and views; sign-off 30 passed, ``goals`` passed (drop 1.339%), ``record`` failed for want of a row; own checks passed
+     - +16.0 (sign-off, worst mode and corner)
+     - 0
+     - +8.9
+     - incremental route of 146 nets: no congestion marker
      - 0 router markers, 0 deck markers beyond a stock block's
      - 55,794
      - 8,194.9

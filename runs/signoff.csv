@@ -37,6 +37,25 @@ eggshell_cpr_eco,setup_slack_ns,0.029377
 eggshell_cpr_eco,synth_cells,47652
 eggshell_cpr_eco,timed_endpoints,38156
 eggshell_cpr_eco,wire_length_um,259759
+eggshell_cpr_grid,bench_cycles,10176
+eggshell_cpr_grid,bench_max_loop_cycles,31
+eggshell_cpr_grid,bench_symbols_per_cycle,3.926
+eggshell_cpr_grid,bench_symbols_per_valid_cycle,4
+eggshell_cpr_grid,bench_traffic_end_ns,9352
+eggshell_cpr_grid,bench_traffic_start_ns,219
+eggshell_cpr_grid,cell_area_um2,8111.73
+eggshell_cpr_grid,core_area_um2,18097.4
+eggshell_cpr_grid,die_area_um2,18923.7
+eggshell_cpr_grid,excepted_endpoints,4178
+eggshell_cpr_grid,exceptions,20
+eggshell_cpr_grid,hold_slack_ns,0.008895
+eggshell_cpr_grid,max_delays_ns,0.8
+eggshell_cpr_grid,period_ns,0.909
+eggshell_cpr_grid,power_mw,108.659
+eggshell_cpr_grid,setup_slack_ns,0.015994
+eggshell_cpr_grid,synth_cells,47652
+eggshell_cpr_grid,timed_endpoints,38156
+eggshell_cpr_grid,wire_length_um,258904
 eggshell_cpr_power,bench_cycles,10176
 eggshell_cpr_power,bench_max_loop_cycles,31
 eggshell_cpr_power,bench_symbols_per_cycle,3.926

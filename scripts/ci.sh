@@ -51,6 +51,9 @@ step "sign-off function checks of the ECO" signoff_step signoff/eggshell_cpr_eco
 step "power breakdown script on a made-up sign-off folder and its broken copies" python3 scripts/test_power_breakdown.py
 step "sign-off lock and configuration of the power recovery" signoff_step signoff/eggshell_cpr_power.toml \
   build/signoff/ci_power_lock --only lock
+step "IR breakdown script on a made-up ir folder and its broken copies" python3 scripts/test_ir_breakdown.py
+step "sign-off lock and configuration of the supply grid change" signoff_step signoff/eggshell_cpr_grid.toml \
+  build/signoff/ci_grid_lock --only lock
 step "synthesis" make synth
 step "layout through placement and its checks" make ci-place
 step "equivalence of the placed netlist" make equiv-place

@@ -13,7 +13,8 @@ the paths from a feed, and the path that gives it is the way the current comes. 
 path to the worst instance pin of each net and sums its drop by kind of piece; the sum must equal the
 run's drop at that pin (within 1% or 0.05 mV), else the pieces were not read right. Around the worst
 place it counts the M7 stitches and the cuts between M6 and M8 that carry current, and the current
-through them. It judges nothing about the grid.
+through them, and it sums the current that each feed rectangle gives the grid. It judges nothing about
+the grid.
 
   python3 scripts/ir_breakdown.py --signoff build/signoff/eggshell_cpr_power --network build/ir/eggshell_cpr_power \\
       [--ir DIR] [--nets VDD VSS] [--window 10.8] [--picture drop.png] [--tsv path.tsv]
@@ -303,8 +304,21 @@ def breakdown(net, signoff, solved, network, window):
             near[kind] += 1
             currents[kind] += current
 
+    # Current that each feed rectangle gives the grid: that of the pieces from its nodes to nodes off it
+    feed_set = set(feeds)
+    by_feed = [0.0] * len(sources)
+    for node0, node1, current in pieces:
+        if (node0 in feed_set) == (node1 in feed_set):
+            continue
+        node = node0 if node0 in feed_set else node1
+        for index, (layer, box) in enumerate(sources):
+            if node[0] == layer and box[0] <= node[1] <= box[2] and box[1] <= node[2] <= box[3]:
+                by_feed[index] += current
+                break
+    feed_currents = [(box, current) for (_, box), current in zip(sources, by_feed)]
+
     return {
-        'net': net, 'supply': supply, 'worst': worst, 'run_drop': run_drop, 'path_drop': path_drop,
+        'net': net, 'supply': supply, 'feed_currents': feed_currents, 'worst': worst, 'run_drop': run_drop, 'path_drop': path_drop,
         'path': path, 'by_kind': by_kind, 'near': near, 'near_currents': currents, 'unmatched': unmatched,
         'feeds': len(feeds), 'pins': pins,
     }
@@ -328,6 +342,10 @@ def report(result, window):
     for group, kinds in GROUPS:
         total = sum(result['by_kind'].get(kind, (0.0, 0, 0.0))[0] for kind in kinds)
         print(f'  {group:40s} {total * 1e3:8.3f} mV {total / result["path_drop"] * 100:5.1f}%')
+    feeds = ', '.join(f'{(box[0] + box[2]) / 2000:.3f} um {current * 1e3:.2f} mA' for box, current in
+                      sorted(result['feed_currents']))
+    total = sum(current for _, current in result['feed_currents'])
+    print(f'  current from each feed rectangle, by its centre x: {feeds}; {total * 1e3:.2f} mA in all')
     near = result['near']
     print(f'  within a {window:g} um square around it: {len(near["M7 stitches"])} M7 stitches carry current; '
           f'{near["M7-M8 cuts"]} M7-M8 cut pieces carry {result["near_currents"]["M7-M8 cuts"] * 1e3:.3f} mA, '
@@ -344,18 +362,21 @@ def write_tsv(path, results):
                             f'{kind_of(start[0], stop[0])}\n')
 
 
-def write_picture(path, result, scale=4):
-    """Drop over the block for one net: the largest drop of the pins in each 1/scale um cell, from
-    dark blue (none) through green and yellow to red (the worst), as a PNG."""
+def write_picture(path, result, cell=1.0, zoom=3):
+    """Drop over the block for one net: the largest drop of the pins in each square of cell um, drawn
+    zoom pixels wide, from dark blue (none) through green and yellow to red (the worst), with the worst
+    pin in a black square, as a PNG. Squares with no pin stay white: the memories, whose current the
+    analysis takes at one pin in the middle of their stripes."""
     pins = result['pins']
     supply = result['supply']
-    width = max(pin[2] for pin in pins) * scale // 1000 + 1
-    height = max(pin[3] for pin in pins) * scale // 1000 + 1
+    step = round(cell * 1000)
+    width = max(pin[2] for pin in pins) // step + 1
+    height = max(pin[3] for pin in pins) // step + 1
     worst = result['run_drop']
     cells = [[-1.0] * width for _ in range(height)]
     for _, _, x, y, voltage in pins:
-        row = height - 1 - y * scale // 1000
-        column = x * scale // 1000
+        row = height - 1 - y // step
+        column = x // step
         cells[row][column] = max(cells[row][column], abs(supply - voltage))
 
     def colour(drop):
@@ -367,18 +388,28 @@ def write_picture(path, result, scale=4):
         part = level - low
         return tuple(round(stops[low][i] + (stops[low + 1][i] - stops[low][i]) * part) for i in range(3))
 
-    raw = b''.join(b'\x00' + bytes(value for cell in row for value in colour(cell)) for row in cells)
+    pixels = [[colour(cells[row // zoom][column // zoom]) for column in range(width * zoom)]
+              for row in range(height * zoom)]
+    _, _, x, y, _ = result['worst']
+    centre_row = (height - 1 - y // step) * zoom + zoom // 2
+    centre_column = x // step * zoom + zoom // 2
+    for row in range(centre_row - 4, centre_row + 5):
+        for column in range(centre_column - 4, centre_column + 5):
+            edge = abs(row - centre_row) == 4 or abs(column - centre_column) == 4
+            if edge and 0 <= row < height * zoom and 0 <= column < width * zoom:
+                pixels[row][column] = (0, 0, 0)
+    raw = b''.join(b'\x00' + bytes(value for pixel in row for value in pixel) for row in pixels)
 
     def chunk(kind, data):
         return struct.pack('>I', len(data)) + kind + data + struct.pack('>I', zlib.crc32(kind + data) & 0xffffffff)
 
     with open(path, 'wb') as picture:
         picture.write(b'\x89PNG\r\n\x1a\n')
-        picture.write(chunk(b'IHDR', struct.pack('>IIBBBBB', width, height, 8, 2, 0, 0, 0)))
+        picture.write(chunk(b'IHDR', struct.pack('>IIBBBBB', width * zoom, height * zoom, 8, 2, 0, 0, 0)))
         picture.write(chunk(b'IDAT', zlib.compress(raw, 9)))
         picture.write(chunk(b'IEND', b''))
-    print(f'picture of the {result["net"]} drop: {path}, {width} x {height} pixels, {scale} a micron; '
-          f'white where no pin is, dark blue no drop, red {worst * 1e3:.2f} mV')
+    print(f'picture of the {result["net"]} drop: {path}, {width * zoom} x {height * zoom} pixels, {cell:g} um '
+          f'squares; white where no pin is, dark blue no drop, red {worst * 1e3:.2f} mV, the worst pin boxed')
 
 
 def main():

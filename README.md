@@ -9,7 +9,13 @@ cells and 14 SRAM macros.
 
 <img src="runs/eggshell_cpr_route.png" width="240" alt="Routed layout of eggshell_cpr">
 
-Release 1.4 is release 1.3.1 with power taken out of its layout alone, a
+Release 1.5 is release 1.4 with its supply grid changed in metal alone, a
+drop-in replacement for it: the cells and their places, the logic, the
+clock tree, the outline, the pins, the ports and the abstract are release
+1.4's. Four times as many M7 stitches between the M8 mesh and the M6
+straps took the static drop from 2.75% to 1.34% of the supply, within the
+block's share of 2.0% (run record *Supply grid* in `runs/`). Release 1.4
+is release 1.3.1 with power taken out of its layout alone, a
 drop-in replacement for it: the function, the netlist's logic, the outline,
 the pins and the ports are release 1.3.1's, and so is the abstract, byte
 for byte. Threshold swaps by slack, smaller clock leaf buffers and fewer
@@ -23,10 +29,11 @@ their release runs are in *Release runs* in `runs/`.
 
 ## Targets
 
-Release 1.4, measured on the whole sign-off of `signoff/eggshell_cpr_power.toml`
-on the layout that `make POWER=1 views` built from commit 3e61f7e, and the project's
-own checks on the same build (run record *Power recovery in the layout*),
-unless another run is named. Timing is at SS
+Release 1.5, measured on the whole sign-off of `signoff/eggshell_cpr_grid.toml`
+on the layout that `make GRID=1 views` built from commit f1e757f, and the project's
+own checks on the same build (run record *Supply grid*), unless another run
+is named; release 1.4's figures are those of its run record, *Power recovery
+in the layout*. Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and
 extracted parasitics, in both modes.
 
@@ -36,23 +43,24 @@ extracted parasitics, in both modes.
 | Corrector loop, 27 groups | at most 32 cycles | 31 cycles in every bench run |
 | Lane skew and clock offset | 8 blocks, +/-200 ppm, no lost or repeated symbol | none lost or repeated, on the RTL and the final netlist (bench `skew_ppm`, run record *Acceptance results*) |
 | Size | about 50,000 cells | 47,652 synthesized (release 1.2's netlist with the new cone), 52,943 placed (54,124 in release 1.3.1) |
-| Setup, both modes | slack of 0 or more | +16.7 ps (func, SS; +29.4 in release 1.3.1) |
-| Hold, both modes, SS and FF | slack of 0 or more | +8.9 ps (func and shift, FF; +9.7 in release 1.3.1) |
-| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 205.5 ps and 24.1 ps at SS, 97.0 ps and 11.5 ps at FF (`make POWER=1 check-gray`) |
-| Clock skew | 80 ps in each domain | core_clk 48.2 ps, lane clocks at most 24.5 ps (functional constraints, SS); scan_clk 62.7 ps at SS and 29.7 ps at FF (shift constraints); every domain at SS and FF by `make POWER=1 check-clocks` |
-| Insertion delay | 350 ps on core_clk and each lane clock | 316.4 ps on core_clk at SS (303.0 in release 1.3.1), lanes at most 164.5 ps (`make POWER=1 check-clocks`) |
+| Setup, both modes | slack of 0 or more | +16.0 ps (func, SS; +16.7 in release 1.4, +29.4 in release 1.3.1) |
+| Hold, both modes, SS and FF | slack of 0 or more | +8.9 ps (func and shift, FF; as in release 1.4; +9.7 in release 1.3.1) |
+| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 205.5 ps and 24.1 ps at SS, 97.0 ps and 11.5 ps at FF (`make GRID=1 check-gray`) |
+| Clock skew | 80 ps in each domain | core_clk 48.8 ps, lane clocks at most 24.6 ps (functional constraints, SS); scan_clk 62.6 ps at SS and 29.5 ps at FF (shift constraints); every domain at SS and FF by `make GRID=1 check-clocks` |
+| Insertion delay | 350 ps on core_clk and each lane clock | 318.5 ps on core_clk at SS (316.4 in release 1.4, 303.0 in release 1.3.1), lanes at most 164.8 ps (`make GRID=1 check-clocks`) |
 | Port budgets | lane inputs 1.2/0.15 ns, outputs 400 ps, control 450 ps | met (sign-off sdc, slack and clocks) |
 | SLVT share | at most 32% of cells | 9.8% of the final netlist (13.3% in the synthesis of the patched RTL) |
 | Outline | about 1.6:1, die at most 18,924 um2 | die 109.512 x 172.800 um (1.58:1), 18,923.7 um2 |
 | Starting utilization | 52% | 51.1% (54.2% routed) |
-| Static IR drop | 3% per rail | 2.75 (2.76% in release 1.3.1) |
-| Routing | M1 to M7, one M7 track in three free, power on M8 and M9 | no signal wire on a reserved track, M8 or M9 |
+| Static IR drop | 3% per rail at the cells, of which the block takes at most 2.0% (the release 1.5 goal) and the chip's grid 1.0% | 1.34% (VSS, 9.37 mV; VDD 1.29%), against 2.75% in release 1.4 |
+| Routing | M1 to M7, one M7 track in three free, power on M8 and M9 | no signal or supply wire on a reserved track, no signal wire on M8 or M9 |
 | DRC and LVS | no error beyond a stock block's | 0 and clean |
-| Hand-off views | GDS, LEF, timing model, SDC for both modes, netlist | all built by `make POWER=1 views`; read back at sign-off's slack within 0.1 ps, model arcs within 0.7 ps of flat timing (`make POWER=1 views-check`); the abstract equals release 1.3.1's byte for byte |
+| Hand-off views | GDS, LEF, timing model, SDC for both modes, netlist | all built by `make GRID=1 views`; read back at sign-off's slack within 0.1 ps, model arcs within 0.7 ps of flat timing (`make GRID=1 views-check`); the abstract equals release 1.4's byte for byte |
 | Interpolation error | rounded rule, at most 2.3 binary units from quantization | noiseless model at 9 test phases: worst 5 units for QPSK (4 offsets of 512), 4 for 16-QAM (`scripts/tracking_table.py`) |
 | Release 1.3's ECO size, planned before the routed run | at most 150 cells removed, 500 added, 0 moved or resized, 1,200 nets rerouted | 150, 464, 0, 0 and 713 (sign-off `frozen` and `goals`) |
 | Release 1.3's ECO frozen items | ports, pins, pin order, outline and clock tree of release 1.2 | unchanged (sign-off `frozen` of the ECO) |
 | Release 1.4 frozen items | logic, ports, pins, pin order and outline of release 1.3.1 | unchanged (sign-off `frozen`) |
+| Release 1.5 frozen items | base layers, logic, clock tree, ports, pins, pin order and outline of release 1.4 | unchanged (sign-off `frozen`): 0 cells added, removed, resized or moved, 202 nets rerouted |
 | Power of the logic, release 1.4 | `power_mw` less `macro_power_mw` at most 90% of release 1.3.1's 38.0 mW, so 34.2 mW | 36.2 mW, missed (pending); the block 108.64 mW (110.44 in release 1.3.1), typical corner, sustained workload |
 
 ## Build and test
@@ -65,7 +73,7 @@ make ci-place                 # placement with its floorplan, scan and IR checks
 make picture                  # picture of the placed layout
 make views                    # routed GDS and the hand-off views in build/eggshell_cpr/views
 make views-check              # the views read back against sign-off's slack and flat timing (*Hand-off views* in views/)
-make signoff                  # clean rebuild of releases 1.2, 1.3.1 and 1.4, their three sign-offs and own checks
+make signoff                  # clean rebuild of releases 1.2, 1.3.1, 1.4 and 1.5, their four sign-offs and own checks
 make own-checks               # the project's own checks alone, on the latest layout
 python3 model/gen_cases.py    # regenerates tests/cases from the reference model
 python3 model/test_model.py   # unit tests of the reference model
@@ -79,22 +87,30 @@ make cone-paths               # worst paths into the search unit's estimate (ECO
 make POWER=1 views            # release 1.4: the ECO's routed database with power recovered, to GDS and views
 make POWER=1 own-checks       # its own checks, with its abstract's pins against release 1.3.1's
 make POWER=1 power-estimate STAGE=7_2_power_eco  # power of a stage with the ECO's last sign-off activity
+make GRID=1 views             # release 1.5: release 1.4's routed database with more supply stitches, to GDS and views
+make GRID=1 own-checks        # its own checks, with its abstract's pins against release 1.4's
+make POWER=1 ir-breakdown     # where the drop of the last sign-off run builds up, with a picture (GRID=1 for 1.5)
+make GRID=1 grid-ir           # the drop of a grid stage at the powers of release 1.4's last sign-off run
+python3 scripts/test_ir_breakdown.py  # tests of the breakdown script on made-up and broken inputs
 make ECO=1 power-breakdown    # where the power goes, from the last sign-off run (POWER=1 for release 1.4)
 python3 scripts/test_power_breakdown.py  # tests of that script on made-up and broken inputs
 python3 scripts/tracking_table.py  # tracking error and outputs of the floored and rounded rules
 ```
 
 `make signoff` leaves release 1.2's build in `build/eggshell_cpr`, the
-ECO's in `build/eggshell_cpr_eco` and release 1.4's in
-`build/eggshell_cpr_power`, with the sign-off reports in `build/signoff`;
+ECO's in `build/eggshell_cpr_eco`, release 1.4's in
+`build/eggshell_cpr_power` and release 1.5's in `build/eggshell_cpr_grid`,
+with the sign-off reports in `build/signoff`;
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. CI runs
 the function checks of the first two configurations, the ECO's patched
 model, cases and search unit testbench, and the layout through placement.
 Of release 1.4's configuration it runs the lock check, which reads the
 configuration and compares its limits with the locked ones, and the tests
-of the power breakdown script. Release 1.4's RTL, bench and cases are the
-ECO's, whose function checks CI runs; its layout stages need the ECO's
-routed database, which CI does not build.
+of the power breakdown script. Of release 1.5's configuration it runs the
+lock check and the tests of the IR breakdown script. Releases 1.4 and
+1.5's RTL, bench and cases are the ECO's, whose function checks CI runs;
+their layout stages need the ECO's routed database, which CI does not
+build, so CI runs neither their layouts nor their IR analysis.
 
 Results go to `build/`, which is not committed.
 
@@ -114,8 +130,20 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-This is release 1.4 (*Eggshell-CPR release 1.4* in `doc/`), release
-1.3.1's layout with power recovered. Its stages, in `flow/power.mk` with
+This is release 1.5 (*Eggshell-CPR release 1.5* in `doc/`), release
+1.4's layout with a denser supply grid. Its stages, in `flow/grid.mk` with
+`make GRID=1`, start from release 1.4's routed database and change metal
+alone: each supply net gets an M7 stitch every 1.344 um in place of every
+5.376 um, on tracks that leave every third M7 track free, and the 146
+signal nets in their way are routed again. Cells, places, fill, logic,
+clock tree, outline, pins and ports are release 1.4's, which its sign-off
+configuration, `signoff/eggshell_cpr_grid.toml`, holds, with the block's
+share of the drop, 2.0%, as a goal. The breakdown of release 1.4's drop,
+from its sign-off's ir files, put 74% of the worse net's drop in the
+stitches and their cuts at the symbol delay memories; release 1.5's
+worst drop is 9.37 mV (1.34%).
+
+Release 1.4 is release 1.3.1's layout with power recovered. Its stages, in `flow/power.mk` with
 `make POWER=1`, start from release 1.3.1's routed database and keep its
 logic, registers, outline, pins, ports and supply grid: 16,876 registers
 and logic cells took the RVT flavour where the setup slack allowed, 346
@@ -145,13 +173,14 @@ row count when its buffer is full. The outline is fixed in the floorplan
 settings at a core of 106.056 x 170.640 um and a die of 109.512 x
 172.800 um.
 
-`make views` (release 1.2), `make ECO=1 views` (releases 1.3 and 1.3.1)
-and `make POWER=1 views` (release 1.4) build the GDS, the LEF abstract with
+`make views` (release 1.2), `make ECO=1 views` (releases 1.3 and 1.3.1),
+`make POWER=1 views` (release 1.4) and `make GRID=1 views` (release 1.5)
+build the GDS, the LEF abstract with
 the reserved M7 tracks free, Liberty models at SS and FF, the final
 netlist, SPEF per corner and a stand-alone SDC for each mode at each
 corner. The abstracts and the models are also committed in `views/`,
-`views/eco/` and `views/power/`, and sign-off proves them equal to a
-rebuild. The three abstracts are the same file. `make views-check` reads
+`views/eco/`, `views/power/` and `views/grid/`, and sign-off proves them
+equal to a rebuild. The four abstracts are the same file. `make views-check` reads
 the views back: its slack matches sign-off's within 0.1 ps in both modes at
 both corners, and the models' port arcs match flat timing within
 0.7 ps, for every release.
@@ -185,5 +214,5 @@ The documents are reStructuredText in `doc/`: *Eggshell-CPR plan* (the
 specification, with the floorplan, clocking and budgets), *Eggshell-CPR
 interface* (ports, blocks, registers and resets), *Integration notes*,
 *Design review*, *Eggshell-CPR verification* and *Eggshell-CPR release
-1.4* (the release notes). The tools are described in
+1.5* (the release notes). The tools are described in
 *Tools* in `tools/`, and the run records are kept in `runs/`.
