@@ -1,6 +1,77 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 088fc78. A clean clone of it, with an empty HOME,
+ran ``make signoff SIGNOFF_FLAGS=--release``, which rebuilt release 1.2's
+layout, the ECO's, release 1.4's and release 1.5's from the checkout and
+ran each configuration's sign-off with ``--release``, one after the other,
+with the project's own checks and the read-back of the views on the same
+build after each (``make -k own-checks views-check``, with ``ECO=1``,
+``POWER=1`` or ``GRID=1``). The routed DEFs of release 1.2, the ECO and
+release 1.4 were byte for byte those of the earlier release runs (md5
+5696956c, 40297d2b and e6a2f8ba); release 1.5's has md5 f1ab26a7, that of
+the layout built from f1e757f, and its figures equal those recorded in
+``signoff.csv`` from the ``--record`` run on that layout (the ``record``
+check passed 21 of 21 items). The whole run took 154 minutes.
+
+Release 1.2's configuration, the ECO's and release 1.5's passed the
+release bars:
+
+.. code-block:: text
+
+    SIGNOFF PASS eggshell_cpr: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS eggshell_cpr_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS eggshell_cpr_grid: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.5's, in part:
+
+.. code-block:: text
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  mutants      18 of 18 items passed, 202 s
+    PASS  slack        45 of 45 items passed, 297 s
+    PASS  frozen       7 of 7 items passed, 328 s
+    PASS  lvs          7 of 7 items passed, 482 s
+    PASS  gatesim      24 of 24 items passed, 824 s
+    PASS  drc          3 of 3 items passed, 838 s
+    PASS  power        7 of 7 items passed, 945 s
+    PASS  clocks       22 of 22 items passed, 1044 s
+    PASS  ir           2 of 2 items passed, 1104 s
+    PASS  rtl          7 of 7 items passed, 1270 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+
+Its ``ir_drop_pct`` was 1.339, setup slack +16.0 ps, hold slack +8.9 ps
+and ``power_mw`` 108.659. Release 1.4's configuration failed the bars on
+its open power goal alone, as in its own release run (``goals`` 2 of 3,
+``record`` 22 of 22, 30 passed), so ``make signoff`` ended with an error,
+as it must while that goal is open. Every own check passed on all four
+builds, among them the reserved-track check with the supply wires and its
+failure on a supply wire drawn on a reserved track, and all four
+read-backs of the views passed. Release 1.5's:
+
+.. code-block:: text
+
+    check-scan PASS build/eggshell_cpr_grid/6_final.v: 16 chains of 393 to 624 flops, 9059 flops in place, two capture pulses per running clock
+    check-xprop PASS build/eco/rtl/files.f: 2190 core cycles checked, 1026 groups and 125 responses out, three resets
+    check-slvt PASS: SLVT share within 32 % in 2 netlists
+    check-gray PASS SS: 8 buses, worst delay 205.5 ps, worst skew 24.1 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-gray PASS FF: 8 buses, worst delay 97.0 ps, worst skew 11.5 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-clocks PASS SS func: 5 of 5 clocks measured, worst insertion 318.5 ps, worst skew 48.8 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS FF func: 5 of 5 clocks measured, worst insertion 185.1 ps, worst skew 24.5 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-clocks PASS SS shift: 1 of 1 clocks measured, worst insertion 339.6 ps, worst skew 62.6 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS FF shift: 1 of 1 clocks measured, worst insertion 195.6 ps, worst skew 29.5 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-reserved-tracks PASS: 0 of 13574 M7 shapes on a reserved track, 59824 routed signal nets and 2 supply nets, in 6_final
+    check-reserved-fault PASS: the check failed on the VDD wire drawn on a reserved track
+    check-abstract-pins PASS: 483 pins with 501 shapes and the size 109.512 BY 172.8 equal views/power/eggshell_cpr.lef
+    own checks passed
+    views check passed
+
+The commits after 088fc78 change records and documents only.
+
 Release 1.4
 -----------
 

@@ -357,3 +357,13 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 55,794
      - 8,194.9
+   * - release 1.5 run, clean checkout, all four configurations (*Release runs*)
+     - 088fc78
+     - four layouts to GDS, views, release bars (PASS for release 1.2, the ECO and release 1.5, FAIL for release 1.4 on its open power goal alone), own checks on all four
+     - +16.0 (release 1.5, sign-off, worst mode and corner)
+     - 0
+     - +8.9
+     - as in the rows of f1e757f and earlier
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,794
+     - 8,194.9

@@ -185,13 +185,13 @@ the views back: its slack matches sign-off's within 0.1 ps in both modes at
 both corners, and the models' port arcs match flat timing within
 0.7 ps, for every release.
 
-On a clean checkout of release 1.4 (commit 1737d6f) with an empty HOME,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt all three layouts, the
-first two byte for byte. Release 1.2's configuration and the ECO's ended
-in SIGNOFF PASS; release 1.4's ended in SIGNOFF FAIL on its open power
-goal alone, 30 checks passing, so the command ended with an error. Every
-own check and every read-back of the views passed on all three builds
-(*Release runs* in `runs/`).
+On a clean checkout of release 1.5 (commit 088fc78) with an empty HOME,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt all four layouts, the
+first three byte for byte. Release 1.2's configuration, the ECO's and
+release 1.5's ended in SIGNOFF PASS; release 1.4's ended in SIGNOFF FAIL
+on its open power goal alone, 30 checks passing, so the command ended with
+an error. Every own check and every read-back of the views passed on all
+four builds (*Release runs* in `runs/`).
 
 `signoff/pending` holds one row: release 1.4's goal for the logic's power,
 missed at 36.2 mW against 34.2 after three attempts (run record *Power
