@@ -182,3 +182,115 @@ Second review
      - Marker rows advance the row count. A row with at least one marker
        and only markers or erased entries elsewhere is a marker row.
      - bench ``errors`` (an errored marker)
+
+Compact derivative
+------------------
+
+The job for the compact derivative (release 2.0) was reviewed before it
+was set, against the budgets, by a reviewer who had no part in it. Its plan
+(*Eggshell-CPR plan*, section Compact derivative) was then reviewed before
+any layout run by another reviewer who had no part in the plan, who read
+the requirements, the plan, the layout scripts and the run records of
+releases 1.2 to 1.5 and worked the cases below on their build outputs. That
+reviewer ran no layout, grid solver or timing, and left open the current
+through the one VDD strap now over the symbol delay columns' seam, setup
+at the new density, the Gray pointers, the chain lengths, the congestion
+and the CI time, which the runs below cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The die goal leaves no room for 52% starting utilization. The
+       netlist needs about 9,248 um2, the largest legal 1.6:1 core in
+       16,085 um2 is 98.496 x 155.52 um, so it starts near 60%, and the
+       floorplan check, which holds 0.52 +/- 0.01, would fail.
+     - serious
+     - The outline is set by the die goal and starts at 61%, the one
+       departure from the specification. The plan derives it, the
+       floorplan check holds the derivative to its own figure, and the
+       README states the departure and its reason.
+     - floorplan check of the derivative; sign-off ``goals``
+   * - 19
+     - ``grid-ir`` can't estimate a new layout's drop: it sets powers by
+       release 1.4's instance names and feeds release 1.4's M9 straps. The
+       placement estimate of ``ir_drop.tcl`` gives the memories 25.0 mW of
+       the 72.44 mW that sign-off gives them.
+     - serious
+     - The estimate comes from the derivative's placed stage with the
+       memories at 72.44 mW, the cells at the workload's activity and its
+       own M9 straps as feeds (``make COMPACT=1 place-ir``). The first
+       whole sign-off decides.
+     - run record *Compact derivative* (estimate against sign-off);
+       sign-off ``ir`` and ``goals``
+   * - 20
+     - The derivative's synthesis to placement (137 s) and ``--early``
+       (425 s) would bring CI from 18 min 19 s to about 27.7 min.
+     - minor
+     - CI runs the derivative's lock check and its flow through
+       placement with its floorplan check, and ``make signoff`` runs its
+       sign-off.
+     - CI timing in the run record
+   * - 21
+     - The densest place is not the search cone but the strip in front of
+       each lane's west pins. In release 1.2 these strips were 62 to 75%
+       full, with 180 to 199 hold cells each, and the same cells would
+       fill the derivative's 117.4 um2 strips to 84 to 102%.
+     - minor
+     - The plan names the strips, expects about 30 um2 a lane to move east
+       of the channel at no cost in timing (1,446 ps of input budget), and
+       has their fill and the hold cells' displacement read at placement
+       and after each repair.
+     - placement report of the strips; hold at FF on ``lane*_rx_*``
+   * - 22
+     - The placement density's reasons were wrong: added cells are about
+       3.5 points, not 8, routing should end near 64.5%, not 70%, and no
+       release was routed above 56%.
+     - minor
+     - The plan gives the figures and keeps 0.72 on its ratio to the rows'
+       mean fill (1.27 against 1.31), judged at global route on the
+       congestion map.
+     - placed and routed utilization in the run table
+   * - 23
+     - The first drop estimate took the run's activity for every pin of
+       the same name, and the synthesis reuses its cell names for other
+       cells: 30,348 of the derivative's cells would take an unrelated
+       cell's activity, with no error.
+     - minor
+     - The memories and registers take the run's powers by name, which
+       come from the RTL, and the other cells share the rest by area. The
+       activity carried through the logic read 4 to 12 mV over the logic of
+       release 1.5's layout where sign-off read 1 to 3 mV; by area the
+       estimate gave 8.96 and 9.32 mV there against sign-off's 9.00 and
+       9.37.
+     - ``place-ir`` log; run record's estimate against sign-off
+   * - 24
+     - The ``scan_clk`` chains are chosen with placement parasitics. In
+       release 1.2 the routed spread in shift came out 21 ps above that
+       estimate (62.9 against 41.6 ps), more than the 17 ps left under
+       80 ps, and the power stages move ``core_clk`` after the choice.
+     - minor
+     - The spread in shift is measured at SS and FF on the final
+       database, and above 70 ps the chains are chosen again there.
+     - own check ``check-clocks`` in shift; sign-off clock skew
+   * - 25
+     - The plan's expected ``core_clk`` insertion (305 ps), the die with
+       584 rows (16,292 um2) and the macro stacks' tops and gaps did not
+       follow from its own arithmetic and scripts.
+     - minor
+     - 310 ps, 16,296 um2, and the places that the macro stage prints
+       (tops at 101.200 and 95.632 um, 0.128 um apart).
+     - macro stage log; floorplan check
+   * - 26
+     - The plan spoke of two thirds of M7 for signals; with a stitch of
+       each net every 1.344 um, signals keep 12 of 21 tracks (57%).
+     - none
+     - The plan states 57%. The search band still uses about 13% of its
+       M7 signal track.
+     - global route congestion report; reserved-track check

@@ -942,3 +942,221 @@ block's limits, holds the logic, ports, pins, pin order and outline of
 release 1.3.1's routed DEF, and sets the logic's power, ``power_mw`` less
 ``macro_power_mw``, at most 90% of release 1.3.1's as a goal. The same
 constraints, period, uncertainties, port drivers and loads apply.
+
+Compact derivative (release 2.0)
+--------------------------------
+
+The receiver carries two instances of the block, and the chip's floorplan
+asks for a derivative in a die of at most 16,085 um2, 85% of the
+18,923.7 um2 of releases 1.0 to 1.5, still a rectangle of about 1.6:1. The
+derivative has release 1.3.1's function, ports and interfaces, and is laid
+out anew from synthesis to GDS as release 2.0 (``make COMPACT=1``, build
+folder ``build/eggshell_cpr_compact``). Its abstract differs from release
+1.5's, so it is not a drop-in replacement.
+
+Netlist
+~~~~~~~
+
+The derivative's netlist is a synthesis of the patched RTL in full (the
+ECO's copy of the sources in ``build/eco``) with the frozen design's
+synthesis script and settings, not release 1.2's netlist with a swapped
+cone. The synthesis log and the area count of the floorplan stage give:
+
+.. code-block:: text
+
+   synthesis         48,131 cells (14 of them macros), 9,123 registers, 8,596.0 um2
+   release 1.3.1     47,666 cells (release 1.2's netlist with the swapped cone), 8,509.3 um2 at 1.2
+   cells after scan swap   7,721.0 um2   (9,059 flops swapped; release 1.3.1's netlist 7,653.1)
+   macros                  1,617.3 um2
+
+The fresh synthesis has 465 cells (1.0%) and 67.9 um2 of cells after scan
+swap (0.9%) more than release 1.3.1's netlist. The cells after scan swap
+and the macros need 9,338.3 um2.
+
+Outline
+~~~~~~~
+
+The die goal sets the outline, so the derivative starts denser than the
+specification's 52%: 9,338.3 um2 at 52% would need a core of 17,958 um2 and
+a die of about 18,800 um2. This is the one departure from the
+specification, made for the chip's slot. Every other target holds, and
+releases 1.0 to 1.5 keep the 52%.
+
+The core keeps the frozen design's margins (1.728 um at the west and east,
+four rows of 0.27 um at the north and south), so the die is the core plus
+3.456 um in width and 2.16 um in height. The height is a multiple of eight
+rows (2.16 um), so that each of the four lane bands is a whole, even number
+of rows, and the width a multiple of four sites (0.216 um). The largest
+core of about 1.6:1 within the goal:
+
+.. code-block:: text
+
+   1.6:1 in 16,085 um2      (w + 3.456) x (1.6 w + 2.16) = 16,085  ->  w = 97.87 um
+   height   1.6 x 97.87   = 156.60 -> 155.520 um  (576 rows, 72 x 8 rows)
+   width    16,085 / 157.68 - 3.456 = 98.55 -> 98.496 um (1,824 sites)
+   core     98.496 x 155.520 = 15,318.1 um2, 1.579:1
+   die      101.952 x 157.680 = 16,075.8 um2, 84.95% of 18,923.7
+   utilization  9,338.3 / 15,318.1 = 61.0 %
+
+Rounding the height up to 157.68 um (584 rows) would give a die of
+16,296 um2, over the goal. The core's west edge stays at 1.728 um, a whole
+number of M7 periods of three tracks (0.192 um), as the stitches need. The
+floorplan check holds the derivative to this core and to a starting
+utilization of 0.61 +/- 0.01 (0.52 +/- 0.01 for releases 1.0 to 1.5).
+
+The global placer's target density keeps about the frozen design's
+headroom over the mean fill of the rows. There the cells after scan swap
+filled 47.4% of the core less the macros and taps, and 0.62 was set, 1.31
+times that. Here they fill 7,721.0 / (15,318.1 - 1,617.3 - 100) = 56.8%,
+and 0.72 is 1.27 times that. Taps, the trees and hold and repair buffers
+added 529 to 542 um2 to the frozen design (51.8% at the start, 54.7% at
+global route, 56.0% routed), which is 3.5 points of the derivative's core,
+so it is expected to end near 64.5%. No earlier release was routed above
+56%, so the density is judged at global route on the congestion map.
+
+The densest places are not in the search cone but in front of each lane's
+west pins, between the west edge and the far side of the elastic buffer's
+hold channel (1.73 to 12.59 um from the die's west edge), in the 10.8 um of
+the band that the macro leaves free. In release 1.2 these strips held 99
+to 119 um2 of cells each, 180 to 199 of them hold cells on the lane
+inputs, 62 to 75% of 158.6 um2. The same cells would fill the derivative's
+117.4 um2 strips to 84 to 102%, so about 30 um2 of each lane's cells is
+expected to move east of the channel. The lane inputs have 1,446 ps of
+setup budget, so that costs no timing. The strips' fill and the hold
+cells' displacement are read at placement, after the tree's repair and
+after the routed repair.
+
+Regions
+~~~~~~~
+
+The regions keep the frozen design's fractions of the width, and the macro
+places follow from the outline, as the flow derives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - From the core's west edge
+     - Contents
+   * - 0 to 24.6 um (25%)
+     - four lane bands of 144 rows (38.88 um), lane 0 at the north, each with
+       its elastic buffer macro flush with the west edge
+   * - 24.6 to 46.3 um (25 to 47%)
+     - the raw-sample column at 28.57 um (29%), four macros stacked about
+       the middle of the height, with the deskew, gearbox, corrector and
+       update
+   * - 46.3 to 76.8 um (47 to 78%)
+     - test-phase rotation, window and search over the full height, no
+       macro: 30.5 um wide (32.9 um in the frozen die)
+   * - 78.6 um to the east edge
+     - the symbol delay's two columns of three from 80.91 to 93.07 um,
+       back to back, 5.4 um from the east edge (5.42 um on the site grid), with the
+       unwrap, sine and cosine, derotator, slicer and output registers
+
+Macro places (lower left corner in the die, um) and orientations, as
+``flow/macros.tcl`` derives them from the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Places
+   * - elastic buffers, lanes 0 to 3
+     - MY, pins east
+     - x 1.728; y 117.792, 78.912, 50.784, 11.904
+   * - raw samples
+     - MY, pins east
+     - x 30.294; four stacked down from 101.200 um, 0.128 um apart
+   * - symbol delay bank 0
+     - R0, pins west
+     - x 82.642; three stacked down from 95.632 um, 0.128 um apart
+   * - symbol delay bank 1
+     - MY, pins east
+     - x 88.722; three stacked down from 95.632 um, 0.128 um apart
+
+The hold channels keep their widths, 2.5 um beside a ``fakeregfile_64x64``
+and 2.3 um beside a ``fakeram_32x46``, since they are set by the macros'
+inputs (about five hold buffers each), not by the die. The channel of
+symbol delay bank 0 lies from 78.6 to 80.9 um, east of the search band.
+
+Pins
+~~~~
+
+The edges keep their pins, layers and stretches, and the pitches follow
+from the new edges:
+
+* west, M4: each lane's 69 pins in the 10.83 um that its macro leaves in
+  its band (14.12 um in the frozen die), 0.142 um apart, about three M4
+  tracks;
+* east, M4: 98 pins over the middle half of the height, 77.76 um,
+  0.79 um apart;
+* north, M5: 70 pins over the middle half of the width, 49.25 um, 0.70 um
+  apart, moved off the M5 straps;
+* south, M5: 37 pins over the middle 40% of the width, 39.40 um, 1.06 um
+  apart.
+
+Supply grid
+~~~~~~~~~~~
+
+The grid keeps the frozen design's layers, widths and pitches, with the
+M7 stitches every 1.344 um from the start, the finding of release 1.5. The
+M8 and M9 meshes keep 1.6 um at a pitch of 10.8 um, so each net has nine
+M9 straps (ten in the frozen die), which are the block's supply pins. The
+stitch pitch of 1.344 um is seven periods of three tracks, and the core's
+west edge is nine periods, so the stitches stay off the reserved tracks.
+
+With a stitch of each net every 1.344 um, signals keep 12 of every 21 M7
+tracks (57%), against 54 of 84 (64%) in the frozen grid. The search band's
+cells used about 4.9 mm of M7 in release 1.5, about 13% of the band's
+42.4 mm of M7 signal track at the derivative's density.
+
+The expected drop comes from the derivative's own placed stage, with the
+inputs of release 1.5's last sign-off run, and ``make COMPACT=1 place-ir``
+computes it. The memories take that run's 72.44 mW (not the limits'
+25.0 mW) and the registers its 16.38 mW, by instance name, since both
+names come from the RTL. The other cells share the remaining 19.84 mW by
+area, and each net is fed at the derivative's own M9 straps. A first
+version gave the other cells their power at the run's activity, carried
+through the logic by the timer, because the synthesis reuses its own cell
+names for other cells. On release 1.5's routed layout that version read 4
+to 12 mV over the logic, where the run's own check read 1 to 3 mV, and
+13.1 mV on VDD against 9.00. The version by area reads 8.96 mV on VDD and
+9.32 mV on VSS there, against the run's 9.00 and 9.37. On the
+derivative's placed stage it reads 8.85 mV on VDD and 9.80 mV on VSS
+(1.40%), within the block's share of 14.0 mV. The same memories draw the same current over a grid of the
+same pitch. If every part of release 1.5's 9.37 mV scaled with the area,
+the derivative would drop about 11.1 mV, 1.58%; the memories' share of the
+current does not scale, so the drop is expected between 9.4 and 11.1 mV,
+within the block's share of 14.0 mV. The first whole sign-off decides, and
+the run record keeps the estimate against it.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by the frozen design's scripts. The die is 7% narrower
+and 9% shorter, so the trees' spans are about 8% shorter. Release 1.5's
+``core_clk`` tree had 318.5 ps of insertion at SS, of which about a third
+is wire and buffers between the root and the leaf buffers, so the
+derivative's is expected near 310 ps, within the 350 ps limit. The lane
+trees (165 ps in release 1.5) stay in their bands, which are 3.78 um
+shorter, so they are expected near 160 ps. Skew is expected as in release
+1.5, about 50 ps on ``core_clk``, 25 ps on the lane clocks and 63 ps on
+``scan_clk`` in shift at SS, against 80 ps.
+
+What releases 1.2 to 1.5 learned
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.2's ``scan_clk`` gates beside their switches and its chains of
+  feed buffers are in the clock tree script. The stage chooses the chains'
+  lengths with placement parasitics, and in release 1.2 the routed spread
+  in shift came out 21 ps above that estimate (41.6 against 62.9 ps at
+  SS), more than the 17 ps left under 80 ps, and release 1.4's leaf
+  resizing moves ``core_clk`` after the choice. The spread in shift is
+  therefore measured at SS and FF on the final database, and above 70 ps
+  the chains are chosen again on the routed database.
+* Release 1.4's threshold choice by slack, smaller clock leaf buffers and
+  hold-cell economy run in the derivative's flow after its routed repair
+  and before fill, with release 1.4's scripts and settings, so that the
+  routed database is filled and finished once.
+* Release 1.5's stitch pitch is in the grid from the first floorplan.
