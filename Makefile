@@ -55,7 +55,26 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_grid.toml
 SIGNOFF_OUT := build/signoff/$(DESIGN)_grid
 CHECKS_DIR := build/checks_grid
 endif
+# Compact derivative
+# With COMPACT=1 every target works on release 2.0, a new layout of release 1.3.1's function in a smaller
+# die: a synthesis of the patched RTL in full in build/$(DESIGN)_compact, and the frozen design's layout
+# scripts with the derivative's settings (flow/compact_settings.tcl) read after the frozen ones.
+COMPACT ?=
+ifneq ($(COMPACT),)
+RESULTS_DIR := build/$(DESIGN)_compact
+TOP_BUILD := $(RESULTS_DIR)
+SYNTH_FILE_LIST := $(ECO_SOURCE)/rtl/files.f
+RTL_FILES := $(ECO_SOURCE)/rtl/files.f
+LAYOUT_SETTINGS := flow/compact_settings.tcl
+SIGNOFF_CONFIG := signoff/$(DESIGN)_compact.toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)_compact
+CHECKS_DIR := build/checks_compact
+FLOORPLAN_TARGETS := compact
+endif
 RESULTS_DIR ?= $(BASE_DIR)
+LAYOUT_SETTINGS ?=
+FLOORPLAN_TARGETS ?= frozen
+export LAYOUT_SETTINGS
 
 # The tools and the synthesis steps
 include tools/tools.mk
@@ -88,7 +107,7 @@ FORCE:
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
-COMMON := flow/setup.tcl flow/settings.tcl $(PNR_HOOK)
+COMMON := flow/setup.tcl flow/settings.tcl $(PNR_HOOK) $(LAYOUT_SETTINGS)
 
 define stage
 $(RESULTS_DIR)/$(1).odb: $(call stamp,$(COMMON) $(3)) $(if $(2),$(call stamp,$(RESULTS_DIR)/$(2).odb))
@@ -115,7 +134,9 @@ $(eval $(call stage,5_1_global_route,4_2_repair,flow/global_route.tcl $(TIMED),g
 $(eval $(call stage,5_2_detail_route,5_1_global_route,flow/detail_route.tcl $(TIMED),detail_route))
 $(eval $(call stage,5_3_eco,5_2_detail_route,flow/eco.tcl $(TIMED),eco))
 $(eval $(call stage,5_4_fill,5_3_eco,flow/fill.tcl,fill))
-ifneq ($(GRID),)
+ifneq ($(COMPACT),)
+include flow/compact.mk
+else ifneq ($(GRID),)
 include flow/grid.mk
 else ifneq ($(POWER),)
 include flow/power.mk
@@ -136,7 +157,8 @@ check-place: $(RESULTS_DIR)/3_3_place.odb
 
 check-floorplan: $(RESULTS_DIR)/3_3_place.odb
 	python3 flow/check_floorplan.py --def $(RESULTS_DIR)/3_3_place.def --floorplan $(RESULTS_DIR)/2_2_scan_swap.def \
-	  --chains $(RESULTS_DIR)/3_2_scan_stitch.chains --settings flow/settings.tcl --platform $(PLATFORM_DIR) 2>&1 \
+	  --chains $(RESULTS_DIR)/3_2_scan_stitch.chains --settings flow/settings.tcl \
+	  $(addprefix --settings ,$(LAYOUT_SETTINGS)) --outline $(FLOORPLAN_TARGETS) --platform $(PLATFORM_DIR) 2>&1 \
 	  | tee $(RESULTS_DIR)/logs/check_floorplan.log
 
 # Static drop at the planned power density
@@ -296,21 +318,29 @@ eco:
 
 # Sign-off
 # A clean rebuild of every stage to GDS and the views, then the sign-off command and the project's own
-# checks, for the frozen design, the ECO, the power recovery and the supply grid change in turn. Those checks join by adding
-# their targets to SIGNOFF_CHECKS. SIGNOFF_FLAGS passes options to the command, such as --release.
+# checks, for the frozen design, the ECO, the power recovery, the supply grid change and the compact
+# derivative. Those checks join by adding their targets to SIGNOFF_CHECKS. SIGNOFF_FLAGS passes options to
+# the command, such as --release.
 SIGNOFF_CHECKS ?=
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
+# The compact derivative depends on the ECO's sources alone, so its layout runs beside the other four,
+# with its output in build/$(DESIGN)_compact.log; its sign-off waits for theirs, so that one runs at a time.
 signoff:
-	rm -rf $(BASE_DIR) build/$(DESIGN)_eco build/$(DESIGN)_power build/$(DESIGN)_grid $(ECO_SOURCE)
+	rm -rf $(BASE_DIR) build/$(DESIGN)_eco build/$(DESIGN)_power build/$(DESIGN)_grid build/$(DESIGN)_compact \
+	  $(ECO_SOURCE)
 	status=0; \
+	$(MAKE) eco-source || status=1; \
+	$(MAKE) COMPACT=1 views route-picture > build/$(DESIGN)_compact.log 2>&1 & compact=$$!; \
 	{ $(MAKE) views route-picture && $(MAKE) -k signoff-run signoff-checks; } || status=1; \
 	{ $(MAKE) eco-source && $(MAKE) ECO=1 views route-picture && $(MAKE) ECO=1 -k signoff-run signoff-checks; } \
 	  || status=1; \
 	{ $(MAKE) POWER=1 views route-picture && $(MAKE) POWER=1 -k signoff-run signoff-checks; } || status=1; \
 	{ $(MAKE) GRID=1 views route-picture && $(MAKE) GRID=1 -k signoff-run signoff-checks; } || status=1; \
+	wait $$compact || { echo "the compact derivative's layout failed (build/$(DESIGN)_compact.log)"; status=1; }; \
+	$(MAKE) COMPACT=1 -k signoff-run signoff-checks || status=1; \
 	exit $$status
 
 signoff-run:
@@ -356,6 +386,15 @@ grid-ir:
 	done
 	python3 scripts/ir_breakdown.py --signoff $(IR_INPUTS) --ir $(RESULTS_DIR)/ir_$(IR_STAGE)/ir \
 	  --network $(RESULTS_DIR)/ir_$(IR_STAGE)/ir 2>&1 | tee $(RESULTS_DIR)/ir_$(IR_STAGE)/breakdown.txt
+
+# Static drop of the placed stage at the powers of a sign-off run's workload and ir check (PLACE_IR_INPUTS),
+# fed at the stage's own M9 pins: the estimate for a new layout's grid, which grid-ir can't give
+PLACE_IR_INPUTS ?= build/signoff/$(DESIGN)_grid
+.PHONY: place-ir
+
+place-ir: $(RESULTS_DIR)/3_3_place.odb
+	DEF=$(RESULTS_DIR)/3_3_place.def IR_INPUTS=$(PLACE_IR_INPUTS) OUT=$(RESULTS_DIR)/ir_place \
+	  openroad -exit -no_init -no_splash -threads 4 flow/place_ir.tcl 2>&1 | tee $(RESULTS_DIR)/logs/place_ir.log
 
 clean-layout:
 	rm -rf $(RESULTS_DIR)/2_* $(RESULTS_DIR)/3_* $(STAMPS)

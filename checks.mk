@@ -98,7 +98,8 @@ cone-paths: | $(CHECKS_DIR)
 # M8 and M9, here on the latest layout. The reserved M7 tracks need a routed one.
 check-outline: | $(CHECKS_DIR)
 	python3 flow/check_floorplan.py --def $(LAYOUT_STAGE).def --floorplan $(FLOORPLAN_DEF) \
-	  --chains $(SCAN_CHAINS) --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+	  --chains $(SCAN_CHAINS) --settings flow/settings.tcl \
+	  $(addprefix --settings ,$(LAYOUT_SETTINGS)) --outline $(FLOORPLAN_TARGETS) --platform $(PLATFORM_DIR)
 	@if [ -z "$(ROUTED_STAGE)" ]; then echo "check-reserved-tracks FAIL: no routed layout in $(RESULTS_DIR)"; exit 1; fi; \
 	STAGE_IN=$(ROUTED_STAGE) $(PNR) -exit -no_init flow/check_reserved_tracks.tcl > $(CHECKS_DIR)/reserved_tracks.log 2>&1; \
 	  status=$$?; grep -v -e '^read ' -e '^\[INFO' -e '^generated-by' $(CHECKS_DIR)/reserved_tracks.log; exit $$status

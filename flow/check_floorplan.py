@@ -6,12 +6,14 @@ import re
 import sys
 from pathlib import Path
 
-# Targets from the plan, sections First floorplan, Outline, RTL freeze and Clocks, resets and test
-UTILIZATION = 0.52
+# Targets from the plan, sections First floorplan, Outline, RTL freeze, Compact derivative and Clocks, resets
+# and test
+OUTLINES = {
+    "frozen": {"core": (106.056, 170.640), "utilization": 0.52, "die_area_max": 18924},
+    "compact": {"core": (98.496, 155.520), "utilization": 0.61, "die_area_max": 16085},
+}
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
-CORE = (106.056, 170.640)
-DIE_AREA_MAX = 18924
 ASPECT_TOLERANCE = 0.05
 REGFILE_CHANNEL = 2.5
 RAM_CHANNEL = 2.3
@@ -162,17 +164,19 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_outline(floorplan, design, masters, settings, check):
+def check_outline(floorplan, design, masters, settings, outline, check):
+    core_target, target_utilization = outline["core"], outline["utilization"]
+    die_area_max = outline["die_area_max"]
     die = design["die"]
     rows = design["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
     width, height = core[2] - core[0], core[3] - core[1]
     frozen = (float(settings.get("core_width", 0)), float(settings.get("core_height", 0)))
-    check.expect(frozen == CORE, f"the flow's core {frozen} is not the frozen outline {CORE}")
-    check.expect(abs(width - CORE[0]) < 1e-3 and abs(height - CORE[1]) < 1e-3,
-                 f"placed core {width:.3f} x {height:.3f} um is not the frozen outline")
+    check.expect(frozen == core_target, f"the flow's core {frozen} is not the planned outline {core_target}")
+    check.expect(abs(width - core_target[0]) < 1e-3 and abs(height - core_target[1]) < 1e-3,
+                 f"placed core {width:.3f} x {height:.3f} um is not the planned outline")
     die_area = (die[2] - die[0]) * (die[3] - die[1])
-    check.expect(die_area <= DIE_AREA_MAX, f"die area {die_area:.1f} um2 above {DIE_AREA_MAX} um2")
+    check.expect(die_area <= die_area_max, f"die area {die_area:.1f} um2 above {die_area_max} um2")
     check.expect(float(settings.get("regfile_channel", 0)) >= REGFILE_CHANNEL, "the flow keeps a narrower channel beside the register files")
     check.expect(float(settings.get("ram_channel", 0)) >= RAM_CHANNEL, "the flow keeps a narrower channel beside the RAMs")
     area = 0.0
@@ -181,8 +185,8 @@ def check_outline(floorplan, design, masters, settings, check):
     utilization = area / (width * height)
     print(f"Core {width:.3f} x {height:.3f} um, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
     print(f"Starting utilization {100 * utilization:.1f} % (cells after scan swap and macros, over the core)")
-    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {utilization:.3f}, not {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    check.expect(abs(utilization - target_utilization) <= UTILIZATION_TOLERANCE,
+                 f"starting utilization {utilization:.3f}, not {target_utilization} +/- {UTILIZATION_TOLERANCE}")
     check.expect(abs(height / width - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                  f"core aspect {height / width:.3f} (height over width), not about {ASPECT}")
     placed = sum(masters[m]["width"] * masters[m]["height"] for m, p in design["components"].values())
@@ -477,17 +481,21 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed design")
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, for the starting utilization")
     parser.add_argument("--chains", required=True, help="chain list written by the stitch")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="layout settings, read in order, a later file overriding an earlier one")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="frozen", help="the outline's targets")
     parser.add_argument("--platform", required=True)
     arguments = parser.parse_args()
 
     check = Check()
     try:
-        settings = read_settings(arguments.settings, check)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path, check))
         masters = read_lefs(arguments.platform)
         design = read_def(arguments.placed)
         floorplan = read_def(arguments.floorplan)
-        core = check_outline(floorplan, design, masters, settings, check)
+        core = check_outline(floorplan, design, masters, settings, OUTLINES[arguments.outline], check)
         check_macros(design, masters, settings, core, check)
         check_pins(design, core, check)
         check_layers(design, settings, check)

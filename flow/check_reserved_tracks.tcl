@@ -4,6 +4,12 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A derivative's settings, read after the frozen design's and overriding them
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  foreach settings $::env(LAYOUT_SETTINGS) {
+    source $settings
+  }
+}
 set_thread_count 4
 source $flow_dir/lefs.tcl
 read_db $::env(STAGE_IN).odb

@@ -53,4 +53,33 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
+# Stitch ends
+# A stitch that ends on the outer edge of its net's outermost M8 strap gives that strap's last cut less
+# M7 enclosure than V7.M7.EN.1 asks, so a derivative may run every stitch to the core's edges.
+if {$m7_stitches_to_core_edge} {
+  set core [$block getCoreArea]
+  set m7 [$tech findLayer M7]
+  set stitch_width [dbu $m7_stitch_width]
+  set extended 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set stitches {}
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $m7 && [$sbox getDX] == $stitch_width} {
+          lappend stitches $sbox
+        }
+      }
+      foreach sbox $stitches {
+        set box [list [$sbox xMin] [expr {min([$sbox yMin], [$core yMin])}] [$sbox xMax] \
+          [expr {max([$sbox yMax], [$core yMax])}]]
+        set type [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $m7 {*}$box $type
+        incr extended
+      }
+    }
+  }
+  puts "$extended stitches run from the core's south edge to its north edge"
+}
+
 save_stage

@@ -16,6 +16,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scenes.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/power_settings.tcl
+source_layout_settings
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 

@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scenes.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/power_settings.tcl
+source_layout_settings
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
@@ -158,6 +159,33 @@ for {set round 0} {$round < 2000} {incr round} {
       incr restored
     }
   }
+  # A path without swapped cells can still be slowed by swapped cells whose input capacitance, which
+  # differs between flavours, loads its nets or the clock leaves of its two registers.
+  if {$back == 0} {
+    set nets {}
+    foreach pin [[$worst_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [catch {$iterm getNet} net] || $net eq "NULL"} {
+        continue
+      }
+      lappend nets $net
+      set clock_pin [[$iterm getInst] findITerm CLK]
+      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        lappend nets [$clock_pin getNet]
+      }
+    }
+    foreach net [lsort -unique $nets] {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[dict exists $swapped $inst]} {
+          $inst swapMaster [lindex [dict get $twins $inst] 0]
+          dict unset swapped $inst
+          incr back
+          incr restored
+        }
+      }
+    }
+  }
   if {$back == 0} {
     break
   }
@@ -174,6 +202,9 @@ dict for {inst one} $swapped {
 puts [format "After the swaps: %d cells to RVT (%s), setup %.1f ps, hold %.1f ps" [dict size $swapped] \
   [join [lmap {key value} $counts {format "%s %d" $key $value}] ", "] $setup_after $hold_after]
 if {$setup_after < min($setup_before, $power_vt_keep) - 0.05} {
+  foreach scene $setup_scenes {
+    report_checks -path_delay max -group_path_count 1 -scenes $scene -fields {slew cap fanout} -digits 1
+  }
   error [format "setup slack %.1f ps after the swaps is under the %.1f ps kept in hand" $setup_after $power_vt_keep]
 }
 

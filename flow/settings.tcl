@@ -41,6 +41,8 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_stitch_width 0.032
 set m7_stitch_pitch 5.376
+# With 1, the stitches run to the core's edges instead of ending on the outermost M8 straps
+set m7_stitches_to_core_edge 0
 set m8_width 1.6
 set m8_pitch 10.8
 set m9_width 1.6

@@ -2,6 +2,15 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A derivative's settings, read after the frozen design's and after a stage's own, overriding both
+proc source_layout_settings {} {
+  if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    foreach settings $::env(LAYOUT_SETTINGS) {
+      uplevel #0 [list source $settings]
+    }
+  }
+}
+source_layout_settings
 set_thread_count 4
 
 # technology and cells

@@ -61,6 +61,10 @@ step "SLVT share of the synthesized netlist" make check-slvt-synth
 step "four-state run with no unknown control output after reset" make check-xprop
 step "scan shift and capture through every chain of the placed netlist" make check-scan
 step "sign-off early checks on the placed design" signoff_step signoff/eggshell_cpr.toml build/signoff/ci_early --early build/eggshell_cpr/3_3_place.def
+step "sign-off lock and configuration of the compact derivative" signoff_step signoff/eggshell_cpr_compact.toml \
+  build/signoff/ci_compact_lock --only lock
+step "synthesis of the compact derivative" make COMPACT=1 synth
+step "compact derivative's layout through placement and its floorplan check" make COMPACT=1 check-floorplan
 
 echo
 for name in "${failures[@]}"; do
