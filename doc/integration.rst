@@ -13,7 +13,9 @@ here holds for it too unless that section says otherwise. Release 1.3.1
 adds tests only, so its layout and views are release 1.3's. Releases 1.4
 (power recovered in the layout) and 1.5 (a metal-only change of the supply
 grid) keep the ports, pins, outline and abstract; the supply current,
-static drop and clock insertion below are release 1.5's. A clean rebuild of a later commit gives the same layout as long
+static drop and clock insertion below are release 1.5's. Release 2.0, a
+compact derivative in a smaller die, has a section of its own at the end.
+A clean rebuild of a later commit gives the same layout as long
 as the RTL, constraints and flow scripts are unchanged, and the release
 record states whether it did.
 
@@ -339,3 +341,174 @@ Its timing models differ from release 1.2's by a fraction of a ps on the
 port arcs, and a chip that takes release 1.3 should read the views in
 ``views/eco/`` and the rest of the hand-off from ``build/eggshell_cpr_eco/views``.
 
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 is the same block in a smaller die: the function, ports,
+interfaces, clocks, resets, control stream and test are release 1.3.1's,
+and what the sections above say of them holds. The outline, the pins, the
+supply straps, the currents, the drop, the clock insertion and the views
+are its own. The figures below come from the layout built by ``make
+COMPACT=1 views`` from 53ba0e3 and the whole sign-off of
+``signoff/eggshell_cpr_compact.toml`` on it (run record *Compact
+derivative*).
+
+The die is 101.952 x 157.680 um (16,075.8 um2), with the core inset by
+1.728 um on the west and east edges and 1.080 um on the south and north
+edges. The pins keep their edges, layers and order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge and layer
+     - Position (um)
+   * - lane 0
+     - west, M4
+     - y 146.364 to 156.012, clock at 151.068
+   * - lane 1
+     - west, M4
+     - y 107.484 to 117.132, clock at 112.188
+   * - lane 2
+     - west, M4
+     - y 40.524 to 50.220, clock at 45.228
+   * - lane 3
+     - west, M4
+     - y 1.644 to 11.340, clock at 6.348
+   * - symbol output
+     - east, M4
+     - y 40.380 to 117.324, valid and start at 79.260 and 78.444
+   * - control request and response (``ctrl_in_*``, ``ctrl_out_*``)
+     - north, M5
+     - x 26.700 to 50.940 and 51.324 to 75.228
+   * - ``core_clk``, ``core_rst_n``
+     - south, M5
+     - x 50.988 and 49.932
+   * - test
+     - south, M5
+     - x 32.028 to 70.140, ``scan_clk`` at 52.044
+
+Each lane's 69 pins stand 0.14 um apart, against 0.19 um in releases 1.0
+to 1.5, in the part of its 38.88 um band that its memory leaves free.
+
+The M9 straps, 1.6 um wide and running the height of the core (y 1.071 to
+156.609), are the supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres, x (um)
+   * - ``VDD``
+     - 2.728 + 10.8 k, k = 0 to 9 (2.728 to 99.928)
+   * - ``VSS``
+     - 8.128 + 10.8 k, k = 0 to 8 (8.128 to 94.528)
+
+The reserved M7 tracks lie where they lie in releases 1.0 to 1.5, at x =
+0.144 + 0.192 k from the block's origin, and the die width, 101.952 um, is
+a whole multiple of 0.192 um (531 periods). Two instances can therefore
+abut side by side in the same orientation with their reserved tracks on
+the chip's grid, where releases 1.0 to 1.5 needed a gap of 0.120 um.
+
+On the sustained workload at the typical corner the derivative draws
+108.35 mW, 72.44 mW of it in the memories, 154.8 mA into ``VDD`` and the
+same out of ``VSS``. The ir check's currents give each M9 strap, in mA
+(``python3 scripts/strap_currents.py --signoff build/signoff/eggshell_cpr_compact``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``VDD`` strap
+     - 2.728
+     - 13.528
+     - 24.328
+     - 35.128
+     - 45.928
+     - 56.728
+     - 67.528
+     - 78.328
+     - 89.128
+     - 99.928
+   * - current
+     - 24.6
+     - 16.5
+     - 10.7
+     - 23.1
+     - 8.8
+     - 7.6
+     - 8.2
+     - 14.7
+     - 30.7
+     - 10.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``VSS`` strap
+     - 8.128
+     - 18.928
+     - 29.728
+     - 40.528
+     - 51.328
+     - 62.128
+     - 72.928
+     - 83.728
+     - 94.528
+   * - current
+     - 35.8
+     - 9.1
+     - 20.2
+     - 14.7
+     - 7.9
+     - 7.5
+     - 9.6
+     - 25.4
+     - 24.6
+
+The VDD strap at 89.128 um, over the seam of the two symbol delay columns,
+carries 30.7 mA, and VSS's strap at 8.128 um, beside the lane memories,
+35.8 mA. With both nets fed at their M9 straps the static drop inside the
+block is at most 9.82 mV, 1.40% of the supply (``VSS``; ``VDD`` 8.89 mV,
+1.27%), within the block's 2.0%, which leaves the chip's grid its 1.0%
+(7.0 mV) as for release 1.5.
+
+Insertion delay inside the derivative, from ``make COMPACT=1
+check-clocks`` on its layout with extracted parasitics (late arrivals with
+the 5% derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, first and last (ps)
+     - FF, first and last (ps)
+   * - ``core_clk``
+     - 288.0 to 333.8
+     - 166.1 to 191.6
+   * - ``lane0_rclk``
+     - 139.6 to 164.4
+     - 79.7 to 94.4
+   * - ``lane1_rclk``
+     - 139.7 to 162.3
+     - 78.7 to 93.0
+   * - ``lane2_rclk``
+     - 145.2 to 162.6
+     - 82.6 to 93.3
+   * - ``lane3_rclk``
+     - 143.0 to 161.9
+     - 81.4 to 93.2
+   * - ``scan_clk``, shift
+     - 275.8 to 337.8
+     - 161.6 to 194.4
+
+To take release 2.0 in place of release 1.5, the chip must:
+
+- give each instance the new, smaller slot and read the new abstract
+  (``views/compact/eggshell_cpr.lef``);
+- route to the new pin positions above, which keep their edges and order
+  but not their coordinates;
+- connect its grid to nine ``VSS`` straps and ten ``VDD`` straps at the
+  new places, with the currents above;
+- read the new timing models and hand-off constraints, and balance its
+  clocks against the insertion above;
+- keep its buses on the reserved tracks as before.

@@ -1105,6 +1105,11 @@ M8 and M9 meshes keep 1.6 um at a pitch of 10.8 um, so each net has nine
 M9 straps (ten in the frozen die), which are the block's supply pins. The
 stitch pitch of 1.344 um is seven periods of three tracks, and the core's
 west edge is nine periods, so the stitches stay off the reserved tracks.
+The stitches run from the core's south edge to its north edge. Ended on
+the outer edge of their net's outermost M8 strap, as the grid tool draws
+them, they leave that strap's last cut 20 nm short of the M7 enclosure
+that rule V7.M7.EN.1 asks, which the derivative's first whole sign-off
+found.
 
 With a stitch of each net every 1.344 um, signals keep 12 of every 21 M7
 tracks (57%), against 54 of 84 (64%) in the frozen grid. The search band's

@@ -1,5 +1,164 @@
-Eggshell-CPR release 1.5
+Eggshell-CPR release 2.0
 ========================
+
+Release 2.0 hands over a compact derivative of ``eggshell_cpr``, the
+IQ-correcting carrier phase recovery block of the 60 GHz backhaul
+receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
+and 14 SRAM macros. Its function, ports and interfaces are release
+1.3.1's, and its die is 101.952 x 157.680 um, 16,075.8 um2, 84.95% of the
+18,923.7 um2 of releases 1.0 to 1.5, for the chip's slot that asks for at
+most 85%. It is a new layout from synthesis to GDS, so its abstract,
+pins, supply straps and timing models differ from release 1.5's, and it
+is not a drop-in replacement. Releases 1.2 to 1.5 stay as they were, and
+``make signoff`` rebuilds their routed DEFs byte for byte. Release 2.0 is
+the commit that adds these notes, and *Release runs* in ``runs/`` names
+it.
+
+Changes from release 1.5
+------------------------
+
+The RTL, model, cases, testbench, patches, workload and constraints are
+release 1.3.1's, unchanged. With ``make COMPACT=1`` the flow builds the
+derivative into ``build/eggshell_cpr_compact`` (run record *Compact
+derivative*):
+
+- Synthesis of the patched RTL in full, with the frozen design's script
+  and settings: 48,131 cells and 9,123 registers, 465 cells (1.0%) more
+  than release 1.3.1's netlist, which was release 1.2's with a swapped
+  cone.
+- The frozen design's layout scripts with the derivative's settings in
+  ``flow/compact_settings.tcl``, read after ``flow/settings.tcl``: a core of
+  98.496 x 155.520 um, a placement density of 0.72, a supply stitch every
+  1.344 um from the start, the stitches run to the core's edges, and 5 ps
+  of setup slack kept in hand by the threshold swaps. The scripts derive
+  regions, macro places, pins, the grid and the trees from the outline.
+- Release 1.4's power recovery (threshold swaps by slack, smaller clock
+  leaf buffers, fewer hold cells) runs on the routed database before fill,
+  as part of the flow.
+
+The derivative starts at 61.0% utilization, against the specification's
+52%. This is the one departure from the specification, made for the
+chip's slot: 9,338.3 um2 of cells after scan swap and memories at 52%
+would need a die of about 18,800 um2. Every other target holds unchanged,
+and releases 1.0 to 1.5 keep the 52% (*Eggshell-CPR plan*, section Compact
+derivative).
+
+Shared scripts changed for the derivative, each with a default that keeps
+releases 1.2 to 1.5 as they were: the layout stages read a derivative's
+settings file after the frozen one (``LAYOUT_SETTINGS``), the supply grid
+stage can run the stitches to the core's edges, the threshold swaps also
+give back swapped cells that load a short path or its registers' clock
+leaves, and the floorplan check takes the outline's targets by name
+(``--outline``).
+
+Figures
+-------
+
+From the whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
+``--record`` on the layout that ``make COMPACT=1 views`` built from 53ba0e3,
+and ``make COMPACT=1 own-checks`` on the same build (run record *Compact
+derivative*, which also sets them beside release 1.5's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 1.5
+   * - die
+     - 101.952 x 157.680 um, 16,075.8 um2
+     - 109.512 x 172.800 um, 18,923.7 um2
+   * - starting and routed utilization
+     - 61.0%, 64.3%
+     - 51.1%, 54.2%
+   * - setup at SS, func
+     - +3.4 ps
+     - +16.0 ps
+   * - hold, both modes at FF
+     - +9.5 ps
+     - +8.9 ps
+   * - ``core_clk`` insertion and skew at SS
+     - 333.8 ps, 45.8 ps
+     - 318.5 ps, 48.8 ps
+   * - ``scan_clk`` skew in shift, SS and FF
+     - 62.0 ps, 32.8 ps
+     - 62.6 ps, 29.5 ps
+   * - power, block and logic (typical corner, sustained workload)
+     - 108.35 mW, 35.91 mW
+     - 108.66 mW, 36.22 mW
+   * - static drop, worse net
+     - 1.40% (9.82 mV, VSS)
+     - 1.34% (9.37 mV, VSS)
+   * - signal wire, vias
+     - 236,955 um, 467,486
+     - 258,904 um, 479,125
+
+Views
+-----
+
+``make COMPACT=1 views`` builds every view of release 2.0 from a clean
+checkout, into ``build/eggshell_cpr_compact/views``: the GDS, the abstract,
+timing models at SS and FF, the final netlist, parasitics of each corner
+and an SDC for each mode at each corner. The abstract and the two timing
+models are also committed in ``views/compact/``, and sign-off's rebuilt
+check proves them equal to the ones built. *Integration notes*, section
+Compact derivative, gives the outline, the pins, the M9 straps and their
+currents, the drop, the clock insertion and what the chip must change to
+take it; *Hand-off views* (in ``views/``) describes each file. ``make
+COMPACT=1 views-check`` read the views back: the hand-off netlist,
+parasitics and SDCs gave sign-off's slack within 0.1 ps in both modes at
+both corners, and the models' port arcs came within 0.7 ps of flat
+timing.
+
+Sign-off
+--------
+
+The whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
+``--record`` on the layout that ``make COMPACT=1 views`` built from 53ba0e3
+ended in SIGNOFF PASS, 29 checks passed, among them ``slack``, ``clocks``,
+``power``, ``ir``, ``drc``, ``lvs``, ``equiv``, ``gatesim``, ``mutants``
+(18 of 18), ``rebuilt`` and ``goals`` (the die, the drop and the
+throughput). Every own check passed on that layout: scan through the 16
+chains, the four-state run, the SLVT share, the Gray pointers, the clocks
+in both modes at both corners, the floorplan check against the
+derivative's outline, and the reserved tracks. The release bars on a clean
+checkout of the release, where ``make signoff`` rebuilds all five layouts,
+are in *Release runs*.
+
+Acceptance
+----------
+
+``make COMPACT=1 check-gray`` gives 203.8 ps of delay and 23.9 ps of skew
+at SS, 95.2 ps and 11.0 ps at FF, on the final layout with extracted
+parasitics, against 800 ps and 300 ps. The sign-off's ``gatesim`` ran
+every bench run, ``skew_ppm`` with 8 blocks of lane skew and +/-200 ppm
+among them, on the synthesized and the final netlist of the derivative,
+and all passed.
+
+Open items and weaknesses
+-------------------------
+
+- The derivative starts at 61% utilization, where the specification asks
+  for 52%, because the die goal sets the outline.
+- Setup slack at SS is +3.4 ps, against +16.0 in release 1.5. The
+  threshold swaps keep 5 ps in hand, not 15, because the worst path after
+  the swaps held no swapped cell; the cause of its loss was not found.
+- ``core_clk`` insertion is 333.8 ps at SS, 16 ps under the limit of 350 and
+  15 ps over release 1.5's; the plan had expected about 310.
+- The supply stitches end on the outermost M8 straps in releases 1.2 to
+  1.5, which leaves the last cuts there short of M7 enclosure
+  (V7.M7.EN.1): a second draw of the deck's windows found 7 markers on
+  release 1.5's layout. Those releases stay byte for byte as they were, so
+  they keep them. Release 2.0 runs its stitches to the core's edges.
+- ``equiv`` rests 1,943 of 28,903 compare points on 20,000 random cycles
+  rather than a proof.
+- The drop is static and at the typical corner; dynamic drop, current
+  density and the memories' own grids were not checked.
+- The deck drew 36 of the die's 176 windows, and one extra draw of 36
+  passed; the rest were not run.
+
+Release 1.5
+-----------
 
 Release 1.5 hands over one routed ``eggshell_cpr``, the IQ-correcting
 carrier phase recovery block of the 60 GHz backhaul receiver, hardened in
@@ -9,11 +168,10 @@ replacement: the cells, their places, the fill, the logic, the clock tree,
 the outline, the pins and the ports are release 1.4's, and its abstract is
 release 1.4's byte for byte. Its static drop is 1.34% of the supply
 against release 1.4's 2.75%, within the block's share of 2.0%. Release 1.5
-is the commit that adds these notes, and *Release runs* in ``runs/``
-names it.
+is commit 088fc78, and its release run is in *Release runs* in ``runs/``.
 
 Changes from release 1.4
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL, model, cases, testbench, constraints and the scripts of releases
 1.2, 1.3 and 1.4 are unchanged, and ``make signoff`` still rebuilds their
@@ -36,7 +194,7 @@ tracks too, and a new own check draws a supply wire on a reserved track
 and must see it fail.
 
 Static drop
------------
+~~~~~~~~~~~
 
 The specification allows 3% of the supply at the cells, and the block's
 drop adds to that of the chip's grid above it. *Eggshell-CPR plan*,
@@ -70,7 +228,7 @@ the M7 stitches and their cuts at the symbol delay memories, where six
 memories stand together (run record *Supply grid*).
 
 Views
------
+~~~~~
 
 ``make GRID=1 views`` builds every view of release 1.5 from a clean
 checkout, into ``build/eggshell_cpr_grid/views``. The abstract and the two
@@ -86,7 +244,7 @@ needs to read them are as for release 1.4 (section Views below and
 *Integration notes*.
 
 Sign-off
---------
+~~~~~~~~
 
 The whole sign-off of ``signoff/eggshell_cpr_grid.toml`` on the layout
 that ``make GRID=1 views`` built from f1e757f passed 30 checks, among them
@@ -103,7 +261,7 @@ on a clean checkout of the release, where ``make signoff`` rebuilds all
 four layouts, are in *Release runs*.
 
 Acceptance
-----------
+~~~~~~~~~~
 
 ``make GRID=1 check-gray`` gives 205.5 ps and 24.1 ps at SS, 97.0 ps and
 11.5 ps at FF on release 1.5's layout, as on release 1.4's, and its
@@ -111,7 +269,7 @@ sign-off ran every bench run on the ECO's RTL, its synthesized netlist and
 release 1.5's final netlist.
 
 Open items and weaknesses
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These stand at this release, with those of release 1.4 below, which it
 keeps unless named here.

@@ -11,7 +11,9 @@ fourth whole run, and the fifth and sixth whole runs held them. The ECO's
 rows there come from a ``--record`` run of ``signoff/eggshell_cpr_eco.toml``
 on the layout of a6bb032, and release 1.4's from a ``--record`` run of
 ``signoff/eggshell_cpr_power.toml`` on the layout built from 3e61f7e, and release 1.5's from a ``--record`` run of
-``signoff/eggshell_cpr_grid.toml`` on the layout built from f1e757f. Overflow is the global router's, and DRC is the router's
+``signoff/eggshell_cpr_grid.toml`` on the layout built from f1e757f, and release
+2.0's from a ``--record`` run of ``signoff/eggshell_cpr_compact.toml`` on the
+layout built from 53ba0e3. Overflow is the global router's, and DRC is the router's
 marker count.
 
 .. list-table::
@@ -365,5 +367,45 @@ marker count.
      - +8.9
      - as in the rows of f1e757f and earlier
      - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,794
+     - 8,194.9
+   * - release 2.0 first run: synthesis of the patched RTL to GDS (*Compact derivative*)
+     - working tree before 53ba0e3
+     - placed at 62.4%, global route 65.2%; threshold swaps stopped at 6.9 ps with 15 ps kept, then ran with 5 ps kept; whole sign-off with the views built: FAIL on ``drc`` alone (7 markers of V7.M7.EN.1 at the VDD stitches' top ends), 28 passed; drop 1.402% against the placed estimate's 1.40%
+     - +5.2 (sign-off, worst mode and corner)
+     - 0
+     - +10.0
+     - 3 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router markers, 7 deck markers
+     - 55,692
+     - 8,235.2
+   * - release 2.0 second run: stitches run to the die's edges (*Compact derivative*)
+     - working tree before 53ba0e3
+     - to GDS; floorplan check FAIL: each stitch end became a supply pin on M7
+     - not signed off
+     - 
+     - +10.5 (layout)
+     - as in the third run
+     - not run
+     - 55,714
+     - 8,234.7
+   * - release 2.0 third run: stitches run to the core's edges (*Compact derivative*)
+     - 53ba0e3
+     - to GDS and views (DEF md5 4f78603a); whole sign-off with ``--record`` PASS, 29 passed, goals met (die 16,076 um2, drop 1.402%); own checks and views read-back passed; a second draw of the deck's windows passed
+     - +3.4 (sign-off, worst mode and corner)
+     - 0
+     - +9.5
+     - 5 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,714
+     - 8,234.7
+   * - release 1.5 layout, a second draw of the deck's windows (``--only drc --seed 7``, *Compact derivative*)
+     - 53ba0e3
+     - FAIL: 7 markers of V7.M7.EN.1 at the VDD stitches' bottom ends, y 1.30 um, which its own sign-off's windows did not cover
+     - 
+     - 
+     - 
+     - 
+     - 7 deck markers
      - 55,794
      - 8,194.9

@@ -7,7 +7,20 @@ phase noise by blind phase search before the FEC decoder. It is hardened in
 ASAP7 as one flat block, `eggshell_cpr`, running at 1.1 GHz with about 50,000
 cells and 14 SRAM macros.
 
-<img src="runs/eggshell_cpr_route.png" width="240" alt="Routed layout of eggshell_cpr">
+<img src="runs/eggshell_cpr_compact_route.png" width="224" alt="Routed layout of release 2.0 of eggshell_cpr">
+
+Release 2.0 is a compact derivative of the block for the chip's floorplan,
+which carries two instances: the function, ports and interfaces of release
+1.3.1 in a die of 101.952 x 157.680 um, 16,075.8 um2, 85% of the 18,923.7
+um2 of releases 1.0 to 1.5. It is a new layout from a synthesis of the
+patched RTL to GDS, with its own floorplan, supply grid, clock trees and
+closure (`make COMPACT=1`, run record *Compact derivative* in `runs/`),
+so its abstract differs from release 1.5's and it is not a drop-in
+replacement. The die goal sets the outline, so the derivative starts at
+61% utilization where the specification asks for 52%: that is the one
+departure from the specification, made for the chip's slot, and every
+other target holds. Releases 1.2 to 1.5 stay as they were, and `make
+signoff` still rebuilds their routed DEFs byte for byte.
 
 Release 1.5 is release 1.4 with its supply grid changed in metal alone, a
 drop-in replacement for it: the cells and their places, the logic, the
@@ -29,39 +42,44 @@ their release runs are in *Release runs* in `runs/`.
 
 ## Targets
 
-Release 1.5, measured on the whole sign-off of `signoff/eggshell_cpr_grid.toml`
-on the layout that `make GRID=1 views` built from commit f1e757f, and the project's
-own checks on the same build (run record *Supply grid*), unless another run
-is named; release 1.4's figures are those of its run record, *Power recovery
-in the layout*. Timing is at SS
+Release 2.0, measured on the whole sign-off of
+`signoff/eggshell_cpr_compact.toml` with `--record` on the layout that `make
+COMPACT=1 views` built from commit 53ba0e3, and the project's own checks on
+the same build (run record *Compact derivative*). Release 1.5, measured on
+the whole sign-off of `signoff/eggshell_cpr_grid.toml` on the layout that
+`make GRID=1 views` built from commit f1e757f, and the project's own checks
+on the same build (run record *Supply grid*), unless another run is named;
+release 1.4's figures are those of its run record, *Power recovery in the
+layout*. A dash marks a target that concerns release 1.3 to 1.5 alone. Timing is at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and
 extracted parasitics, in both modes.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Throughput | 4 symbols per valid core cycle | 4 (3.93 symbols per cycle overall, bench `workload`) |
-| Corrector loop, 27 groups | at most 32 cycles | 31 cycles in every bench run |
-| Lane skew and clock offset | 8 blocks, +/-200 ppm, no lost or repeated symbol | none lost or repeated, on the RTL and the final netlist (bench `skew_ppm`, run record *Acceptance results*) |
-| Size | about 50,000 cells | 47,652 synthesized (release 1.2's netlist with the new cone), 52,943 placed (54,124 in release 1.3.1) |
-| Setup, both modes | slack of 0 or more | +16.0 ps (func, SS; +16.7 in release 1.4, +29.4 in release 1.3.1) |
-| Hold, both modes, SS and FF | slack of 0 or more | +8.9 ps (func and shift, FF; as in release 1.4; +9.7 in release 1.3.1) |
-| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 205.5 ps and 24.1 ps at SS, 97.0 ps and 11.5 ps at FF (`make GRID=1 check-gray`) |
-| Clock skew | 80 ps in each domain | core_clk 48.8 ps, lane clocks at most 24.6 ps (functional constraints, SS); scan_clk 62.6 ps at SS and 29.5 ps at FF (shift constraints); every domain at SS and FF by `make GRID=1 check-clocks` |
-| Insertion delay | 350 ps on core_clk and each lane clock | 318.5 ps on core_clk at SS (316.4 in release 1.4, 303.0 in release 1.3.1), lanes at most 164.8 ps (`make GRID=1 check-clocks`) |
-| Port budgets | lane inputs 1.2/0.15 ns, outputs 400 ps, control 450 ps | met (sign-off sdc, slack and clocks) |
-| SLVT share | at most 32% of cells | 9.8% of the final netlist (13.3% in the synthesis of the patched RTL) |
-| Outline | about 1.6:1, die at most 18,924 um2 | die 109.512 x 172.800 um (1.58:1), 18,923.7 um2 |
-| Starting utilization | 52% | 51.1% (54.2% routed) |
-| Static IR drop | 3% per rail at the cells, of which the block takes at most 2.0% (the release 1.5 goal) and the chip's grid 1.0% | 1.34% (VSS, 9.37 mV; VDD 1.29%), against 2.75% in release 1.4 |
-| Routing | M1 to M7, one M7 track in three free, power on M8 and M9 | no signal or supply wire on a reserved track, no signal wire on M8 or M9 |
-| DRC and LVS | no error beyond a stock block's | 0 and clean |
-| Hand-off views | GDS, LEF, timing model, SDC for both modes, netlist | all built by `make GRID=1 views`; read back at sign-off's slack within 0.1 ps, model arcs within 0.7 ps of flat timing (`make GRID=1 views-check`); the abstract equals release 1.4's byte for byte |
-| Interpolation error | rounded rule, at most 2.3 binary units from quantization | noiseless model at 9 test phases: worst 5 units for QPSK (4 offsets of 512), 4 for 16-QAM (`scripts/tracking_table.py`) |
-| Release 1.3's ECO size, planned before the routed run | at most 150 cells removed, 500 added, 0 moved or resized, 1,200 nets rerouted | 150, 464, 0, 0 and 713 (sign-off `frozen` and `goals`) |
-| Release 1.3's ECO frozen items | ports, pins, pin order, outline and clock tree of release 1.2 | unchanged (sign-off `frozen` of the ECO) |
-| Release 1.4 frozen items | logic, ports, pins, pin order and outline of release 1.3.1 | unchanged (sign-off `frozen`) |
-| Release 1.5 frozen items | base layers, logic, clock tree, ports, pins, pin order and outline of release 1.4 | unchanged (sign-off `frozen`): 0 cells added, removed, resized or moved, 202 nets rerouted |
-| Power of the logic, release 1.4 | `power_mw` less `macro_power_mw` at most 90% of release 1.3.1's 38.0 mW, so 34.2 mW | 36.2 mW, missed (pending); the block 108.64 mW (110.44 in release 1.3.1), typical corner, sustained workload |
+| Target | Limit | Release 2.0 | Release 1.5 |
+|---|---|---|---|
+| Throughput | 4 symbols per valid core cycle | 4 (3.93 overall) | 4 (3.93 symbols per cycle overall, bench `workload`) |
+| Corrector loop, 27 groups | at most 32 cycles | 31 cycles in every bench run | 31 cycles in every bench run |
+| Lane skew and clock offset | 8 blocks, +/-200 ppm, no lost or repeated symbol | none lost or repeated, on the synthesized and final netlists (sign-off `gatesim`, bench `skew_ppm`) | none lost or repeated, on the RTL and the final netlist (bench `skew_ppm`, run record *Acceptance results*) |
+| Size | about 50,000 cells | 48,117 synthesized (a synthesis of the patched RTL in full), 53,233 placed | 47,652 synthesized (release 1.2's netlist with the new cone), 52,943 placed (54,124 in release 1.3.1) |
+| Setup, both modes | slack of 0 or more | +3.4 ps (func, SS) | +16.0 ps (func, SS; +16.7 in release 1.4, +29.4 in release 1.3.1) |
+| Hold, both modes, SS and FF | slack of 0 or more | +9.5 ps (func and shift, FF) | +8.9 ps (func and shift, FF; as in release 1.4; +9.7 in release 1.3.1) |
+| Gray pointer buses, SS and FF | 800 ps delay, 300 ps skew | 203.8 ps and 23.9 ps at SS, 95.2 ps and 11.0 ps at FF (`make COMPACT=1 check-gray`) | 205.5 ps and 24.1 ps at SS, 97.0 ps and 11.5 ps at FF (`make GRID=1 check-gray`) |
+| Clock skew | 80 ps in each domain | core_clk 45.8 ps, lane clocks at most 24.7 ps (SS); scan_clk 62.0 ps at SS and 32.8 ps at FF in shift (`make COMPACT=1 check-clocks`) | core_clk 48.8 ps, lane clocks at most 24.6 ps (functional constraints, SS); scan_clk 62.6 ps at SS and 29.5 ps at FF (shift constraints); every domain at SS and FF by `make GRID=1 check-clocks` |
+| Insertion delay | 350 ps on core_clk and each lane clock | 333.8 ps on core_clk at SS, lanes at most 164.4 ps | 318.5 ps on core_clk at SS (316.4 in release 1.4, 303.0 in release 1.3.1), lanes at most 164.8 ps (`make GRID=1 check-clocks`) |
+| Port budgets | lane inputs 1.2/0.15 ns, outputs 400 ps, control 450 ps | met (sign-off sdc, slack and clocks) | met (sign-off sdc, slack and clocks) |
+| SLVT share | at most 32% of cells | 7.6% of the final netlist (13.3% synthesized) | 9.8% of the final netlist (13.3% in the synthesis of the patched RTL) |
+| Outline | about 1.6:1, die at most 18,924 um2 (16,085 um2 for release 2.0) | die 101.952 x 157.680 um (1.55:1), 16,075.8 um2 | die 109.512 x 172.800 um (1.58:1), 18,923.7 um2 |
+| Starting utilization | 52% (release 2.0: as the die goal leaves) | 61.0%, set by the die goal (64.3% routed) | 51.1% (54.2% routed) |
+| Static IR drop | 3% per rail at the cells, of which the block takes at most 2.0% (the goal of releases 1.5 and 2.0) and the chip's grid 1.0% | 1.40% (VSS, 9.82 mV; VDD 1.27%) | 1.34% (VSS, 9.37 mV; VDD 1.29%), against 2.75% in release 1.4 |
+| Routing | M1 to M7, one M7 track in three free, power on M8 and M9 | no signal or supply wire on a reserved track, no signal wire on M8 or M9 | no signal or supply wire on a reserved track, no signal wire on M8 or M9 |
+| DRC and LVS | no error beyond a stock block's | 0 and clean | 0 and clean |
+| Hand-off views | GDS, LEF, timing model, SDC for both modes, netlist | all built by `make COMPACT=1 views` and read back by `make COMPACT=1 views-check`; a new abstract | all built by `make GRID=1 views`; read back at sign-off's slack within 0.1 ps, model arcs within 0.7 ps of flat timing (`make GRID=1 views-check`); the abstract equals release 1.4's byte for byte |
+| Interpolation error | rounded rule, at most 2.3 binary units from quantization | as release 1.3.1 (the same RTL and model) | noiseless model at 9 test phases: worst 5 units for QPSK (4 offsets of 512), 4 for 16-QAM (`scripts/tracking_table.py`) |
+| Release 1.3's ECO size, planned before the routed run | at most 150 cells removed, 500 added, 0 moved or resized, 1,200 nets rerouted | - | 150, 464, 0, 0 and 713 (sign-off `frozen` and `goals`) |
+| Release 1.3's ECO frozen items | ports, pins, pin order, outline and clock tree of release 1.2 | - | unchanged (sign-off `frozen` of the ECO) |
+| Release 1.4 frozen items | logic, ports, pins, pin order and outline of release 1.3.1 | - | unchanged (sign-off `frozen`) |
+| Release 1.5 frozen items | base layers, logic, clock tree, ports, pins, pin order and outline of release 1.4 | - | unchanged (sign-off `frozen`): 0 cells added, removed, resized or moved, 202 nets rerouted |
+| Power at the sustained workload | - | 108.35 mW, the logic 35.91 mW (typical corner) | 108.66 mW, the logic 36.22 mW |
+| Power of the logic, release 1.4 | `power_mw` less `macro_power_mw` at most 90% of release 1.3.1's 38.0 mW, so 34.2 mW | - | 36.2 mW, missed (pending); the block 108.64 mW (110.44 in release 1.3.1), typical corner, sustained workload |
 
 ## Build and test
 
@@ -73,7 +91,7 @@ make ci-place                 # placement with its floorplan, scan and IR checks
 make picture                  # picture of the placed layout
 make views                    # routed GDS and the hand-off views in build/eggshell_cpr/views
 make views-check              # the views read back against sign-off's slack and flat timing (*Hand-off views* in views/)
-make signoff                  # clean rebuild of releases 1.2, 1.3.1, 1.4 and 1.5, their four sign-offs and own checks
+make signoff                  # clean rebuild of releases 1.2, 1.3.1, 1.4, 1.5 and 2.0, their five sign-offs and own checks
 make own-checks               # the project's own checks alone, on the latest layout
 python3 model/gen_cases.py    # regenerates tests/cases from the reference model
 python3 model/test_model.py   # unit tests of the reference model
@@ -95,12 +113,21 @@ python3 scripts/test_ir_breakdown.py  # tests of the breakdown script on made-up
 make ECO=1 power-breakdown    # where the power goes, from the last sign-off run (POWER=1 for release 1.4)
 python3 scripts/test_power_breakdown.py  # tests of that script on made-up and broken inputs
 python3 scripts/tracking_table.py  # tracking error and outputs of the floored and rounded rules
+
+make COMPACT=1 views          # release 2.0, the compact derivative: synthesis of the patched RTL to GDS and views
+make COMPACT=1 check-floorplan  # its placement with the floorplan check against its own outline
+make COMPACT=1 own-checks     # its own checks
+make COMPACT=1 place-ir       # static drop of its placed stage at the powers of release 1.5's last sign-off run
+python3 scripts/lane_strips.py --def DEF --platform $FLOW_HOME/platforms/asap7  # fill in front of the lane pins
+python3 scripts/strap_currents.py --signoff build/signoff/eggshell_cpr_compact  # current of each M9 strap
 ```
 
 `make signoff` leaves release 1.2's build in `build/eggshell_cpr`, the
 ECO's in `build/eggshell_cpr_eco`, release 1.4's in
-`build/eggshell_cpr_power` and release 1.5's in `build/eggshell_cpr_grid`,
-with the sign-off reports in `build/signoff`;
+`build/eggshell_cpr_power`, release 1.5's in `build/eggshell_cpr_grid` and
+release 2.0's in `build/eggshell_cpr_compact`, with the sign-off reports in
+`build/signoff`. Release 2.0's layout runs beside the other four, since it
+needs only the ECO's sources, and its sign-off runs after theirs;
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. CI runs
 the function checks of the first two configurations, the ECO's patched
 model, cases and search unit testbench, and the layout through placement.
@@ -110,7 +137,12 @@ of the power breakdown script. Of release 1.5's configuration it runs the
 lock check and the tests of the IR breakdown script. Releases 1.4 and
 1.5's RTL, bench and cases are the ECO's, whose function checks CI runs;
 their layout stages need the ECO's routed database, which CI does not
-build, so CI runs neither their layouts nor their IR analysis.
+build, so CI runs neither their layouts nor their IR analysis. Of release
+2.0's configuration CI runs the lock check, the synthesis of the patched
+RTL and the layout through placement with the floorplan check against the
+derivative's outline. Its sign-off's early checks on the placed design
+(about 7 minutes) and everything after placement are left to `make
+signoff`, to keep CI near 20 minutes.
 
 Results go to `build/`, which is not committed.
 
@@ -130,7 +162,28 @@ Results go to `build/`, which is not committed.
 
 ## Status
 
-This is release 1.5 (*Eggshell-CPR release 1.5* in `doc/`), release
+This is release 2.0 (*Eggshell-CPR release 2.0* in `doc/`), the compact
+derivative. Its flow, `make COMPACT=1`, synthesizes the patched RTL in
+full with the frozen synthesis script and runs the frozen layout scripts
+with the derivative's settings (`flow/compact_settings.tcl`): a core of
+98.496 x 155.520 um derived in *Eggshell-CPR plan*, section Compact
+derivative, supply stitches every 1.344 um running to the core's edges,
+and release 1.4's power recovery on the routed database before fill. Its
+sign-off configuration, `signoff/eggshell_cpr_compact.toml`, passed with
+the die (16,076 um2) and the drop (1.40%) as goals, and every own check
+passed (run record *Compact derivative*). What stays of release 1.5 is the
+function, the ports and their edges, the constraints, the grid's layers,
+widths and pitches with its stitch pitch, and the chip's share of the
+drop; the die, pins, straps, abstract and models are new (*Integration
+notes*, section Compact derivative).
+
+A second draw of the sign-off deck's windows found that releases 1.2 to
+1.5 end their supply stitches where the last cuts lack M7 enclosure
+(V7.M7.EN.1, 7 markers on release 1.5's bottom edge). Those layouts must
+stay byte for byte as they were, so they keep the markers, which their own
+sign-offs' windows did not cover; release 2.0 runs its stitches past them.
+
+Release 1.5 is release
 1.4's layout with a denser supply grid. Its stages, in `flow/grid.mk` with
 `make GRID=1`, start from release 1.4's routed database and change metal
 alone: each supply net gets an M7 stitch every 1.344 um in place of every
@@ -174,13 +227,14 @@ settings at a core of 106.056 x 170.640 um and a die of 109.512 x
 172.800 um.
 
 `make views` (release 1.2), `make ECO=1 views` (releases 1.3 and 1.3.1),
-`make POWER=1 views` (release 1.4) and `make GRID=1 views` (release 1.5)
-build the GDS, the LEF abstract with
+`make POWER=1 views` (release 1.4), `make GRID=1 views` (release 1.5) and
+`make COMPACT=1 views` (release 2.0) build the GDS, the LEF abstract with
 the reserved M7 tracks free, Liberty models at SS and FF, the final
 netlist, SPEF per corner and a stand-alone SDC for each mode at each
 corner. The abstracts and the models are also committed in `views/`,
-`views/eco/`, `views/power/` and `views/grid/`, and sign-off proves them
-equal to a rebuild. The four abstracts are the same file. `make views-check` reads
+`views/eco/`, `views/power/`, `views/grid/` and `views/compact/`, and
+sign-off proves them equal to a rebuild. The abstracts of releases 1.2 to
+1.5 are the same file. `make views-check` reads
 the views back: its slack matches sign-off's within 0.1 ps in both modes at
 both corners, and the models' port arcs match flat timing within
 0.7 ps, for every release.
@@ -214,5 +268,5 @@ The documents are reStructuredText in `doc/`: *Eggshell-CPR plan* (the
 specification, with the floorplan, clocking and budgets), *Eggshell-CPR
 interface* (ports, blocks, registers and resets), *Integration notes*,
 *Design review*, *Eggshell-CPR verification* and *Eggshell-CPR release
-1.5* (the release notes). The tools are described in
+2.0* (the release notes, with those of the earlier releases). The tools are described in
 *Tools* in `tools/`, and the run records are kept in `runs/`.
