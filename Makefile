@@ -66,6 +66,8 @@ TOP_BUILD := $(RESULTS_DIR)
 SYNTH_FILE_LIST := $(ECO_SOURCE)/rtl/files.f
 RTL_FILES := $(ECO_SOURCE)/rtl/files.f
 LAYOUT_SETTINGS := flow/compact_settings.tcl
+# make signoff calls this make with the frozen design's netlist in the environment.
+NETLIST := $(RESULTS_DIR)/1_synth.v
 SIGNOFF_CONFIG := signoff/$(DESIGN)_compact.toml
 SIGNOFF_OUT := build/signoff/$(DESIGN)_compact
 CHECKS_DIR := build/checks_compact
