@@ -11,8 +11,9 @@ most 85%. It is a new layout from synthesis to GDS, so its abstract,
 pins, supply straps and timing models differ from release 1.5's, and it
 is not a drop-in replacement. Releases 1.2 to 1.5 stay as they were, and
 ``make signoff`` rebuilds their routed DEFs byte for byte. Release 2.0 is
-the commit that adds these notes, and *Release runs* in ``runs/`` names
-it.
+commit 77ae79c with the fix 9bd35fc, which lets ``make signoff`` build the
+derivative from its own netlist; *Release runs* in ``runs/`` gives what
+its release runs showed.
 
 Changes from release 1.5
 ------------------------
@@ -121,9 +122,10 @@ ended in SIGNOFF PASS, 29 checks passed, among them ``slack``, ``clocks``,
 throughput). Every own check passed on that layout: scan through the 16
 chains, the four-state run, the SLVT share, the Gray pointers, the clocks
 in both modes at both corners, the floorplan check against the
-derivative's outline, and the reserved tracks. The release bars on a clean
-checkout of the release, where ``make signoff`` rebuilds all five layouts,
-are in *Release runs*.
+derivative's outline, and the reserved tracks. The release bars on clean
+checkouts of the release are in *Release runs*: releases 1.2 to 1.5 on
+77ae79c and the derivative on 9bd35fc; a single ``make signoff`` of all
+five configurations on one commit is still to be run.
 
 Acceptance
 ----------
@@ -156,6 +158,9 @@ Open items and weaknesses
   density and the memories' own grids were not checked.
 - The deck drew 36 of the die's 176 windows, and one extra draw of 36
   passed; the rest were not run.
+- The release bars ran on the four earlier releases in a ``make signoff``
+  of 77ae79c and on the derivative in a run of its part of ``make
+  signoff`` on 9bd35fc, not in one run of all five on one commit.
 
 Release 1.5
 -----------

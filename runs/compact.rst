@@ -403,6 +403,25 @@ the same run:
 - The drop, 1.40% against 2.0%, leaves room; the memories' current at
   the east edge is what sets it.
 
+CI
+--
+
+CI runs the derivative's lock check, its synthesis and its layout through
+placement with the floorplan check. A dry run on a clean clone of 53ba0e3
+with an empty HOME passed all 21 steps, but its layout step placed release
+1.2's netlist in the derivative's outline: ``make ci`` exports the frozen
+design's netlist path, and the derivative's make took it from the
+environment. The floorplan check passed on it, since that netlist starts
+at 60.4% in the derivative's core, within 0.61 +/- 0.01. The same made
+the release run of 77ae79c stop the derivative's floorplan on a missing
+stamp (*Release runs*). Commit 9bd35fc sets the derivative's netlist in the
+Makefile. A clean clone of 9bd35fc then built the derivative with the
+frozen netlist's path in the environment, as ``make signoff`` gives it,
+to the recorded routed DEF (md5 4f78603a), and a dry run of CI on it
+passed all 21 steps, the derivative's floorplan stage counting its own
+7,721.0 um2; the steps took 1,351 s in all, 120 s of them the derivative's,
+on a machine that was running a release run at the same time.
+
 Sign-off
 --------
 

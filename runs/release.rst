@@ -1,6 +1,84 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 77ae79c, with the fix 9bd35fc that its release run
+called for. A clean clone of 77ae79c, with an empty HOME, ran ``make
+signoff SIGNOFF_FLAGS=--release``, which rebuilt release 1.2's layout, the
+ECO's, release 1.4's and release 1.5's and ran each configuration's
+sign-off with ``--release`` and the own checks and read-back of the views
+after it. The routed DEFs were byte for byte those of the earlier release
+runs (md5 5696956c, 40297d2b, e6a2f8ba and f1ab26a7), and each
+configuration's ``record`` check passed (21, 21, 22 and 21 items). Release 1.2's
+configuration, the ECO's and release 1.5's passed the release bars, and
+release 1.4's failed them on its open power goal alone, as before:
+
+.. code-block:: text
+
+    SIGNOFF PASS eggshell_cpr: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS eggshell_cpr_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF FAIL eggshell_cpr_power (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+    SIGNOFF PASS eggshell_cpr_grid: 31 passed; not applicable: antenna, levels, faults
+
+Every own check and every read-back of the views passed on those four
+builds. The derivative's layout, which ``make signoff`` starts beside the
+others, stopped at once: ``make signoff`` exports the frozen design's
+netlist path, the derivative's make took it from the environment, and its
+floorplan stage found no stamp for that netlist, which had not been
+synthesized yet. Its sign-off then started without a layout and
+reported errors on every check that needs one; it was stopped there, with
+the rest of the run, so that the derivative's sign-off below ran alone,
+and ``make signoff`` did not reach its own exit status. Commit 9bd35fc sets the derivative's netlist in
+its configuration's block of the Makefile and changes nothing else.
+
+A clean clone of 9bd35fc, with an empty HOME and the frozen netlist's path
+in the environment as ``make signoff`` gives it, then ran the derivative's
+part of ``make signoff``: ``make eco-source``, ``make COMPACT=1 views
+route-picture``, and after the four sign-offs above had ended, ``make
+COMPACT=1 -k signoff-run signoff-checks SIGNOFF_FLAGS=--release``. Its
+routed DEF has md5 4f78603a, that of the layout built from 53ba0e3, and
+its figures equal those recorded in ``signoff.csv``:
+
+.. code-block:: text
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS eggshell_cpr_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its own checks, run on the same build before the sign-off, all passed:
+
+.. code-block:: text
+
+    check-scan PASS build/eggshell_cpr_compact/6_final.v: 16 chains of 393 to 624 flops, 9059 flops in place, two capture pulses per running clock
+    check-xprop PASS build/eco/rtl/files.f: 2190 core cycles checked, 1026 groups and 125 responses out, three resets
+    check-slvt PASS: SLVT share within 32 % in 2 netlists
+    check-gray PASS SS: 8 buses, worst delay 203.8 ps, worst skew 23.9 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-gray PASS FF: 8 buses, worst delay 95.2 ps, worst skew 11.0 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-clocks PASS SS func: 5 of 5 clocks measured, worst insertion 333.8 ps, worst skew 45.8 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS FF func: 5 of 5 clocks measured, worst insertion 191.6 ps, worst skew 25.5 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-clocks PASS SS shift: 1 of 1 clocks measured, worst insertion 337.8 ps, worst skew 62.0 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS FF shift: 1 of 1 clocks measured, worst insertion 194.4 ps, worst skew 32.8 ps, 0 failures, on 6_final with parasitics from 6_final_fast.spef
+    check-reserved-tracks PASS: 0 of 12932 M7 shapes on a reserved track, 60654 routed signal nets and 2 supply nets, in 6_final
+    check-reserved-fault PASS: the check failed on the VDD wire drawn on a reserved track
+    own checks passed
+
+The read-back of the views (``make COMPACT=1 views-check``) ran after the
+sign-off and passed: slack within 0.1 ps of sign-off's in both modes at both
+corners, the models' port arcs within 0.7 ps of flat timing.
+
+So the five configurations passed or failed the release bars as
+expected, but not in one run of ``make signoff`` on one commit: the four
+earlier releases on 77ae79c, the derivative on 9bd35fc, whose change
+touches the derivative alone. A single run of ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of 9bd35fc or later is still
+to be made.
+
 Release 1.5
 -----------
 

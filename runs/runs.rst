@@ -409,3 +409,13 @@ marker count.
      - 7 deck markers
      - 55,794
      - 8,194.9
+   * - release 2.0 run, clean checkouts of 77ae79c (releases 1.2 to 1.5) and 9bd35fc (the derivative) (*Release runs*)
+     - 77ae79c, 9bd35fc
+     - four layouts to GDS byte for byte, release bars (PASS for release 1.2, the ECO and release 1.5, FAIL for release 1.4 on its open power goal alone), own checks and read-backs; the derivative's layout stopped on 77ae79c (netlist path from the environment) and was rebuilt on 9bd35fc to DEF md5 4f78603a, release bars PASS (30 passed, record 21 of 21) and own checks passed
+     - +3.4 (release 2.0, sign-off, worst mode and corner)
+     - 0
+     - +9.5
+     - as in the rows of 53ba0e3 and earlier
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,714
+     - 8,234.7

@@ -239,6 +239,17 @@ the views back: its slack matches sign-off's within 0.1 ps in both modes at
 both corners, and the models' port arcs match flat timing within
 0.7 ps, for every release.
 
+On a clean checkout of release 2.0 (commit 77ae79c) with an empty HOME,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the layouts of releases 1.2
+to 1.5 byte for byte; releases 1.2, 1.3.1 and 1.5 passed the release bars
+and release 1.4 failed them on its open power goal alone, with every own
+check and read-back passing. The derivative's layout stopped there on the
+frozen netlist's path in the environment, which 9bd35fc fixes; on a clean
+checkout of 9bd35fc its part of `make signoff` rebuilt its routed DEF byte
+for byte and passed the release bars (SIGNOFF PASS, 30 checks, `record`
+21 of 21), and every own check passed on it. A single run of all five on
+one commit is still to be made (*Release runs* in `runs/`).
+
 On a clean checkout of release 1.5 (commit 088fc78) with an empty HOME,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt all four layouts, the
 first three byte for byte. Release 1.2's configuration, the ECO's and
