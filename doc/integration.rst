@@ -296,8 +296,10 @@ Test
 
 Tie ``scan_mode`` low in functional use. In test, hold ``scan_mode`` high
 for the whole test. A pattern is loaded with ``scan_en`` high and
-``scan_clk`` running (16 chains of 393 to 624 flops in the layout), then
-``scan_clk`` is stopped low and ``scan_en`` is lowered while the
+``scan_clk`` running (16 chains of 393 to 624 flops in the layout). Each
+functional clock must give at least three cycles with ``scan_en`` high
+before ``scan_en`` falls, or the capture that follows may give no pulses.
+Then ``scan_clk`` is stopped low and ``scan_en`` is lowered while the
 functional clocks run. Each functional clock then gives exactly two pulses
 to its registers. Wait at least eight cycles of the slowest functional
 clock, raise ``scan_en`` and unload with ``scan_clk``. The reset pins act

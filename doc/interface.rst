@@ -114,9 +114,9 @@ Lane blocks
 -----------
 
 Bits [1:0] of a block are the sync header. A data block has header
-``01``. A control block has header ``10`` and its type in bits [9:2]. Any
-other header, or a control type other than the two below, is a block
-error.
+``01`` (bit 0 is 1, bit 1 is 0). A control block has header ``10`` (bit 1
+is 1, bit 0 is 0) and its type in bits [9:2]. Any other header, or a
+control type other than the two below, is a block error.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,9 @@ error.
    * - marker
      - [25:18]
      - marker count, not read
+   * - marker
+     - [61:26]
+     - not read
    * - marker
      - [65:62]
      - row count modulo 16
@@ -188,11 +191,17 @@ after g missing blocks, m = (c - r - 1) mod 16 rows were lost:
 
 An erased row has zero symbols and the type *erased*. The missing blocks
 g are counted from the last good row block, so a good idle between them
-does not restart the count. When m >= 1, or after more than eight missing
-blocks, the descrambler history of the new block is unknown, because a lost
-row may have been a data block or a marker, so the new block, if it is a
-data block, is written as an erased row too. Its scrambled payload then
-serves as history for the next one.
+does not restart the count. Missing blocks are counted only while the row
+count is known. After a reset and after the ninth missing block it is not,
+so missing blocks write no erased row or slip entry before the next good
+row block, which is taken with any count. When m >= 1, or after more than
+eight missing blocks, the descrambler history of the new block is unknown,
+because a lost row may have been a data block or a marker. The new block,
+if it is a data block, is therefore written as an erased row too, and if it
+is a marker, the first data block after it is. After a reset the first
+data block is written as an erased row as well, because its history is
+unknown. The scrambled payload of such a block serves as history for the
+next one.
 
 The elastic buffer entry holds the 60 symbol bits, a two-bit type (0 data,
 1 erased, 2 marker, 3 slip) and the row count modulo 4.
@@ -204,10 +213,13 @@ After reset and after any loss of alignment the deskew is unaligned. It
 drops entries from each lane until the head of that lane's buffer is a
 marker entry, and once all four heads are markers it reads the marker row
 and becomes aligned. While aligned it reads one entry from every lane
-together, whenever all four buffers hold an entry. After each alignment it
-waits until every buffer holds 12 entries before it passes on the first
-data row, so that a later gap on one lane is covered by the entries
-already queued.
+together, whenever all four buffers hold one and the gearbox can take a
+row. After each alignment it waits until every buffer holds 12 entries
+behind its head register (13 in all) before it passes on the first data
+row, so that a later gap on one lane is covered by the entries already
+queued. While any buffer holds fewer than 12 entries behind its head
+register, the gearbox leaves out a cycle after any seven advances in a
+row, so the deskew reads at most 320.8 Mrow/s and the cushion is rebuilt.
 
 Because the lanes are never more than eight blocks apart, a marker that
 waits at the head of a buffer with 24 or more entries behind it, while
@@ -238,9 +250,9 @@ Full buffer
 
 Each lane's elastic buffer holds 64 entries, and while the core runs one
 more waits in the read side's head register. A buffer does not fill in the
-operation that this page describes, because the deskew takes a row every
-third core cycle (366.7 Mrow/s) while aligned and drops entries faster while
-unaligned, against at most 360 Mrow/s from each lane. It fills when its read
+operation that this page describes, because the deskew takes at most a
+row every third core cycle (366.7 Mrow/s) while aligned and drops entries
+faster while unaligned, against at most 360 Mrow/s from each lane. It fills when its read
 side stops, for example while ``core_clk`` is stopped, or when one lane
 delivers rows faster than another for long enough. The lane receiver sees
 the room left through the synchronized read pointer, so an entry that the
@@ -370,7 +382,9 @@ request gets one response packet, in request order:
    * - 1 (read with status 0 only)
      - register value
 
-``ctrl_out_last`` marks the last word of each response.
+``ctrl_out_last`` marks the last word of each response. A read takes its
+register's value in the cycle in which the response header is taken, so a
+stalled header makes it later.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +478,8 @@ writes take the low bits of the field and ignore the rest.
      - PHASE
      - RO
      - 0
-     - [11:0] the last unwrapped phase estimate, binary angle
+     - [11:0] the last unwrapped phase estimate, binary angle,
+       zero-extended on read
    * - 0x10 + k
      - ERASED_COUNT_k
      - RC
@@ -484,7 +499,8 @@ writes take the low bits of the field and ignore the rest.
      - MARKER_COUNT
      - RC
      - 0
-     - [15:0] marker rows consumed
+     - [15:0] marker rows consumed, the one read at each alignment
+       included
    * - 0x1A
      - GROUP_COUNT
      - RC
@@ -502,7 +518,8 @@ PHASE reads 0 from a core reset until the first estimate arrives. That is
 the estimate of group 0, the first group after the marker row at which the
 output starts, and its window holds only groups 0 to 4 because the stages
 ahead of group 0 score 0 (*Eggshell-CPR plan*, section Window and search).
-It is unwrapped against 0, so it reads as a signed angle from -512 to 511.
+It is unwrapped against 0, so taken as a signed 12-bit value it lies from
+-512 to 511.
 From then on PHASE shows the unwrapped phase of group m from the second
 cycle after group m + 16 enters the datapath until the phase of group
 m + 1 replaces it. PHASE holds while no group enters. For example, with
@@ -523,9 +540,13 @@ Requests that meet
 - A clear of a counter in a cycle where it counts: the counter reads 0
   afterwards, and that increment is lost.
 - A request while the response stream is stalled: it waits, as above.
-- A change of CONTROL or LMS_STEP while groups flow takes effect from the
-  next group that reaches the unit concerned; which group that is depends
-  on the bubbles, so the bench changes them with the datapath idle.
+- A change of CONTROL or LMS_STEP: a group takes each setting in the cycle
+  in which it enters the stage that uses it, numbered as in *Eggshell-CPR
+  plan*, section Latencies in groups. The folded distance takes the
+  modulation at stage 5 and the slicer at stage 22, and the update takes
+  ``sd`` and ``sg`` at stage 27 and the adaptation enable at stage 28. A
+  group that waits in the datapath through a change takes the new value at
+  every such stage that it has not yet entered.
 
 Resets
 ------
@@ -543,24 +564,34 @@ of ``core_clk``.
      - Effect
    * - ``core_rst_n``
      - every core register to its reset value, counters to zero, the
-       datapath empty, the deskew unaligned; both sides of all four elastic
-       buffers are held empty, so lane traffic is dropped. ``ctrl_in_ready``,
+       datapath empty, the deskew unaligned; the lane receivers and both
+       sides of all four elastic buffers are held empty, so lane traffic is
+       dropped. ``ctrl_in_ready``,
        ``ctrl_out_valid`` and ``sym_out_valid`` are low until the core
        domain has left reset. After release, output restarts at the next
-       marker row.
+       marker row. At the rated clocks each lane's receiver takes the
+       blocks sampled from the 12th or 13th rising edge of its clock after
+       the pin rises, depending on the phase of that clock to ``core_clk``,
+       and drops the earlier ones.
    * - ``lane<k>_rst_n``
      - lane k's receiver and both sides of its elastic buffer are held
        empty; the deskew loses alignment (REALIGN_COUNT advances if it was
        aligned) and the output stops. Registers, coefficients and counters
        keep their values, and the groups inside the datapath stay there and
        leave in order once new groups arrive. After release, output
-       restarts at the next marker row.
+       restarts at the next marker row. At the rated clocks the receiver
+       takes the blocks sampled from the 10th rising edge of
+       ``lane<k>_rclk`` after the pin rises, or in rare phases of the two
+       clocks from the 11th, and drops the earlier ones.
 
 A lane's write side starts only once the core side has left reset, and the
 read side of a buffer uses its lane only once the write side has left
 reset. The reset state of the other domain is passed through a
 synchronizer and two further flops, so it asserts and releases on the
-receiving clock.
+receiving clock. The first edges at which a receiver takes blocks, in the
+table above, follow from the flops that each release passes: three lane
+flops, six core flops and five lane flops for a lane reset, and twenty
+core cycles and five lane flops for a core reset.
 
 Scan
 ----
@@ -570,5 +601,7 @@ register is clocked by ``scan_clk`` and the chains shift, ``scan_in[c]`` to
 ``scan_out[c]``, and every reset synchronizer is bypassed so that the
 reset pins act directly. When ``scan_en`` falls with ``scan_clk`` held low,
 each functional clock gives exactly two pulses to its registers, and the
-chains are unloaded after ``scan_en`` rises again. The test sequence and
-chain lengths are in the plan, section Test.
+chains are unloaded after ``scan_en`` rises again. Each functional clock
+must give at least three cycles with ``scan_en`` high before ``scan_en``
+falls, because its capture logic rearms only when it sees ``scan_en``
+high. The test sequence and chain lengths are in the plan, section Test.

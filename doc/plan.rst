@@ -567,8 +567,11 @@ netlist (47.7k cells after synthesis) the lane chains held 453 flops each
 and the core chains 598 or 599.
 
 A test holds ``scan_mode`` high throughout. A pattern is loaded with
-``scan_en`` high and ``scan_clk`` running. Then ``scan_clk`` stops low,
-``scan_en`` falls, and each functional clock gives its two capture pulses.
+``scan_en`` high and ``scan_clk`` running, and each functional clock must
+give at least three cycles while ``scan_en`` is high, because the capture
+controller rearms only when its synchronizer shows ``scan_en`` high. Then
+``scan_clk`` stops low, ``scan_en`` falls, and each functional clock gives
+its two capture pulses.
 After at least eight cycles of the slowest functional clock ``scan_en``
 rises again and the chains are unloaded with ``scan_clk``.
 
