@@ -56,15 +56,16 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)_grid
 CHECKS_DIR := build/checks_grid
 endif
 # Compact derivative
-# With COMPACT=1 every target works on release 2.0, a new layout of release 1.3.1's function in a smaller
-# die: a synthesis of the patched RTL in full in build/$(DESIGN)_compact, and the frozen design's layout
-# scripts with the derivative's settings (flow/compact_settings.tcl) read after the frozen ones.
+# With COMPACT=1 every target works on release 2.1, the compact derivative with the lane front end's
+# fixes: a synthesis of the fixed sources in build/fix in full, in build/$(DESIGN)_compact, and the frozen
+# design's layout scripts with the derivative's settings (flow/compact_settings.tcl) read after the frozen ones.
+FIX_SOURCE := build/fix
 COMPACT ?=
 ifneq ($(COMPACT),)
 RESULTS_DIR := build/$(DESIGN)_compact
 TOP_BUILD := $(RESULTS_DIR)
-SYNTH_FILE_LIST := $(ECO_SOURCE)/rtl/files.f
-RTL_FILES := $(ECO_SOURCE)/rtl/files.f
+SYNTH_FILE_LIST := $(FIX_SOURCE)/rtl/files.f
+RTL_FILES := $(FIX_SOURCE)/rtl/files.f
 LAYOUT_SETTINGS := flow/compact_settings.tcl
 # make signoff calls this make with the frozen design's netlist in the environment.
 NETLIST := $(RESULTS_DIR)/1_synth.v
@@ -318,32 +319,34 @@ eco:
 	$(MAKE) eco-source
 	$(MAKE) ECO=1 final
 
+# Fixed sources of release 2.1
+# The lane front end's fixes go onto a copy with the ECO's patches, whose cases are generated again from
+# the fixed model.
+FIX_PATCHES := $(ECO_PATCHES) eco/fix_rtl.patch eco/fix_model.patch eco/fix_bench.patch
+.PHONY: fix-source
+
+fix-source: $(FIX_SOURCE)/design.json
+
+$(FIX_SOURCE)/design.json: scripts/eco_source.py $(FIX_PATCHES) design.json $(wildcard rtl/*.sv rtl/files.f model/*.py tb/*.sv)
+	python3 scripts/eco_source.py --out $(FIX_SOURCE) --patches $(FIX_PATCHES)
+
 # Sign-off
-# A clean rebuild of every stage to GDS and the views, then the sign-off command and the project's own
-# checks, for the frozen design, the ECO, the power recovery, the supply grid change and the compact
-# derivative. Those checks join by adding their targets to SIGNOFF_CHECKS. SIGNOFF_FLAGS passes options to
-# the command, such as --release.
+# A clean rebuild of release 2.1 to GDS and the views, then the sign-off command and the project's own
+# checks, which join by adding their targets to SIGNOFF_CHECKS. SIGNOFF_FLAGS passes options to the
+# command, such as --release. Release 2.1 is a new layout from synthesis, so the frozen design's layout
+# and the ECO, power recovery and supply grid change on it (releases 1.2 to 1.5) are no longer part of
+# it: their targets stay (make eco, make POWER=1 views, make GRID=1 views, each with its sign-off-run
+# and own-checks).
 SIGNOFF_CHECKS ?=
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-# The compact derivative depends on the ECO's sources alone, so its layout runs beside the other four,
-# with its output in build/$(DESIGN)_compact.log; its sign-off waits for theirs, so that one runs at a time.
 signoff:
-	rm -rf $(BASE_DIR) build/$(DESIGN)_eco build/$(DESIGN)_power build/$(DESIGN)_grid build/$(DESIGN)_compact \
-	  $(ECO_SOURCE)
-	status=0; \
-	$(MAKE) eco-source || status=1; \
-	$(MAKE) COMPACT=1 views route-picture > build/$(DESIGN)_compact.log 2>&1 & compact=$$!; \
-	{ $(MAKE) views route-picture && $(MAKE) -k signoff-run signoff-checks; } || status=1; \
-	{ $(MAKE) eco-source && $(MAKE) ECO=1 views route-picture && $(MAKE) ECO=1 -k signoff-run signoff-checks; } \
-	  || status=1; \
-	{ $(MAKE) POWER=1 views route-picture && $(MAKE) POWER=1 -k signoff-run signoff-checks; } || status=1; \
-	{ $(MAKE) GRID=1 views route-picture && $(MAKE) GRID=1 -k signoff-run signoff-checks; } || status=1; \
-	wait $$compact || { echo "the compact derivative's layout failed (build/$(DESIGN)_compact.log)"; status=1; }; \
-	$(MAKE) COMPACT=1 -k signoff-run signoff-checks || status=1; \
-	exit $$status
+	rm -rf build/$(DESIGN)_compact $(FIX_SOURCE)
+	$(MAKE) fix-source
+	$(MAKE) COMPACT=1 views route-picture
+	$(MAKE) COMPACT=1 -k signoff-run signoff-checks
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))

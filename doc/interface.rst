@@ -252,17 +252,30 @@ Each lane's elastic buffer holds 64 entries, and while the core runs one
 more waits in the read side's head register. A buffer does not fill in the
 operation that this page describes, because the deskew takes at most a
 row every third core cycle (366.7 Mrow/s) while aligned and drops entries
-faster while unaligned, against at most 360 Mrow/s from each lane. It fills when its read
-side stops, for example while ``core_clk`` is stopped, or when one lane
-delivers rows faster than another for long enough. The lane receiver sees
-the room left through the synchronized read pointer, so an entry that the
-core reads is free for the lane about four lane cycles later.
+faster while unaligned, against at most 360 Mrow/s from each lane. It
+fills when its read side stops, for example while ``core_clk`` is stopped,
+or when one lane delivers rows faster than another for long enough. The
+lane receiver sees the room left through the synchronized read pointer, so
+an entry that the core reads is free for the lane about four lane cycles
+later.
 
 The receiver writes one entry per lane cycle, or the erased rows of a gap
 together with the row after them. An erased row is written ahead for a
-missing block only while there is room for it. A row block that arrives in
-a cycle where an earlier entry is being written waits in a one-entry
-register and follows it.
+missing block only while no earlier entry is owed and there is room for
+it. A slip entry and the block after it take two lane cycles, so a row
+block that arrives while earlier entries are owed waits in a two-entry
+queue and follows them in stream order. Each queued block carries the slip
+entries owed before it, and slip entries owed after the last queued block
+wait for the next one, up to three in each place.
+
+A data block that comes after a slip entry, up to the next marker, is
+left out if it arrives in a cycle where an owed entry is written, because
+the deskew drops every entry between a slip entry and the next marker
+unread. Its own slip entry, if it has one, is still owed, and its row
+count and history are kept. A count jump on a data block then adds no
+entry to the queue, and only a marker row's slip entry can make it grow.
+The idles that each lane sends between two marker rows empty it again,
+so it never overflows.
 
 .. list-table::
    :header-rows: 1
@@ -275,24 +288,26 @@ register and follows it.
    * - a count jump after missing blocks for which not every erased row
        could be written
      - a slip, as in the case m > g: a slip entry is written if there is
-       room for it and the new block waits in the register; with no room the
+       room for it and the new block waits in the queue; with no room the
        block is lost as above
    * - the ninth missing block, with no room
      - the receiver owes the slip entry and forgets the row count
-   * - a row block while a slip entry is owed and there is still no room,
-       or while the register is taken and the buffer is full
-     - the block is lost, and a slip entry is owed
-   * - room appears while a slip entry is owed
-     - the slip entry is written in that lane cycle, and a row block of the
-       same cycle waits in the register and follows it
+   * - a row block in a cycle where an owed entry finds no room
+     - the block is lost, and a slip entry is owed; blocks lost one after
+       another owe one slip entry together
+   * - room appears while entries are owed
+     - the first of them is written in that lane cycle, and a row block of
+       the same cycle joins the queue behind them, unless it is a data
+       block that is left out as above
 
 The rows lost are therefore those that arrive from the first one that finds
 no room until the slip entry is written. The row count is forgotten, so the
 row after the slip entry is taken with any count, as after a reset. A row
 lost on the link just before it (a good idle in its place) would then go
 unseen, so the descrambler history is forgotten too, and the first data
-block after the slip entry is written as an erased row. Its scrambled
-payload serves as history for the next one.
+block written after the slip entry is an erased row. The scrambled payload
+of the first data block after the slip entry, written or left out, serves
+as history for the next one.
 
 The slip entry comes after every row written before the buffer filled, and
 the deskew reads and sends those rows as usual. SLIP_COUNT_k advances when
@@ -566,10 +581,13 @@ of ``core_clk``.
      - every core register to its reset value, counters to zero, the
        datapath empty, the deskew unaligned; the lane receivers and both
        sides of all four elastic buffers are held empty, so lane traffic is
-       dropped. ``ctrl_in_ready``,
-       ``ctrl_out_valid`` and ``sym_out_valid`` are low until the core
-       domain has left reset. After release, output restarts at the next
-       marker row. At the rated clocks each lane's receiver takes the
+       dropped. ``ctrl_in_ready``, ``ctrl_out_valid`` and ``sym_out_valid``
+       are low until the core domain has left reset. The read side of each buffer stays in reset
+       for 16 more ``core_clk`` cycles, so that its write side has entered
+       reset and the write pointer's zero has crossed before it reads
+       again. Nothing written before the reset is read after it, and the
+       reset writes no slip entry. After release, output restarts at the
+       next marker row. At the rated clocks each lane's receiver takes the
        blocks sampled from the 12th or 13th rising edge of its clock after
        the pin rises, depending on the phase of that clock to ``core_clk``,
        and drops the earlier ones.

@@ -20,7 +20,7 @@ Data flow
    * - ``cpr_lane_rx`` (x4)
      - lane
      - input register, header check, descrambler, row count, erased and
-       slip entries
+       slip entries, a two-entry queue for entries owed
    * - ``cpr_elastic_buffer`` (x4)
      - lane, core
      - 64-entry two-clock buffer, Gray pointers
@@ -552,6 +552,15 @@ lane clock the same way, and the write side is held in reset until it sees
 the read side running. Both edges of each status therefore land on the
 receiving clock, assertion included.
 
+A core reset may be shorter than three lane cycles, while the write side
+enters reset only about four lane cycles after the read side, once the
+read side's state has crossed. The read sides therefore stay in reset for
+16 core cycles after the core domain leaves reset, counted by one 5-bit
+counter. With the shortest core reset (8 cycles of the pin, 10 of the
+synchronized reset) the read side is held for 26 core cycles, 23.6 ns,
+against 4 lane cycles to the write side's reset plus 3 core cycles for its
+zero pointer to cross, which fits for lane clocks down to about 210 MHz.
+
 Test
 ~~~~
 
@@ -946,8 +955,8 @@ release 1.3.1's routed DEF, and sets the logic's power, ``power_mw`` less
 ``macro_power_mw``, at most 90% of release 1.3.1's as a goal. The same
 constraints, period, uncertainties, port drivers and loads apply.
 
-Compact derivative (release 2.0)
---------------------------------
+Compact derivative (releases 2.0 and 2.1)
+-----------------------------------------
 
 The receiver carries two instances of the block, and the chip's floorplan
 asks for a derivative in a die of at most 16,085 um2, 85% of the
@@ -960,20 +969,25 @@ folder ``build/eggshell_cpr_compact``). Its abstract differs from release
 Netlist
 ~~~~~~~
 
-The derivative's netlist is a synthesis of the patched RTL in full (the
-ECO's copy of the sources in ``build/eco``) with the frozen design's
-synthesis script and settings, not release 1.2's netlist with a swapped
-cone. The synthesis log and the area count of the floorplan stage give:
+The derivative's netlist is a synthesis of the patched RTL in full with
+the frozen design's synthesis script and settings, not release 1.2's
+netlist with a swapped cone. The outline below was derived from the first
+such netlist, release 2.0's (the ECO's copy of the sources in
+``build/eco``). Release 2.1 synthesizes the fixed sources in
+``build/fix`` (section Release 2.1) in the same outline. The synthesis
+logs and the area counts of the floorplan stage give:
 
 .. code-block:: text
 
-   synthesis         48,131 cells (14 of them macros), 9,123 registers, 8,596.0 um2
+   release 2.1       49,005 cells (14 of them macros), 9,412 registers, 8,731.4 um2
+   release 2.0       48,131 cells (14 of them macros), 9,123 registers, 8,596.0 um2
    release 1.3.1     47,666 cells (release 1.2's netlist with the swapped cone), 8,509.3 um2 at 1.2
-   cells after scan swap   7,721.0 um2   (9,059 flops swapped; release 1.3.1's netlist 7,653.1)
+   cells after scan swap   7,877.5 um2 in release 2.1 (9,348 flops swapped), 7,721.0 in 2.0 (9,059)
    macros                  1,617.3 um2
 
-The fresh synthesis has 465 cells (1.0%) and 67.9 um2 of cells after scan
-swap (0.9%) more than release 1.3.1's netlist. The cells after scan swap
+Release 2.0's fresh synthesis has 465 cells (1.0%) and 67.9 um2 of cells
+after scan swap (0.9%) more than release 1.3.1's netlist, and release
+2.1's fixes add 874 cells, 289 of them registers, and 156.5 um2 (2.0%). The cells after scan swap
 and the macros need 9,338.3 um2.
 
 Outline
@@ -999,13 +1013,14 @@ core of about 1.6:1 within the goal:
    width    16,085 / 157.68 - 3.456 = 98.55 -> 98.496 um (1,824 sites)
    core     98.496 x 155.520 = 15,318.1 um2, 1.579:1
    die      101.952 x 157.680 = 16,075.8 um2, 84.95% of 18,923.7
-   utilization  9,338.3 / 15,318.1 = 61.0 %
+   utilization  9,338.3 / 15,318.1 = 61.0 % (release 2.0); 9,494.8 / 15,318.1 = 62.0 % (release 2.1)
 
 Rounding the height up to 157.68 um (584 rows) would give a die of
 16,296 um2, over the goal. The core's west edge stays at 1.728 um, a whole
 number of M7 periods of three tracks (0.192 um), as the stitches need. The
-floorplan check holds the derivative to this core and to a starting
-utilization of 0.61 +/- 0.01 (0.52 +/- 0.01 for releases 1.0 to 1.5).
+floorplan check holds the derivative to this core and to release 2.1's
+starting utilization of 0.62 +/- 0.01 (0.52 +/- 0.01 for releases 1.0 to
+1.5).
 
 The global placer's target density keeps about the frozen design's
 headroom over the mean fill of the rows. There the cells after scan swap
@@ -1168,3 +1183,22 @@ What releases 1.2 to 1.5 learned
   and before fill, with release 1.4's scripts and settings, so that the
   routed database is filled and finished once.
 * Release 1.5's stitch pitch is in the grid from the first floorplan.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is the derivative with two fixes at the lane front end, laid
+out anew from synthesis in the same outline and with the same settings.
+Its sources are a copy with the ECO's patches and three more under
+``eco/`` (``make fix-source``, folder ``build/fix``):
+
+* ``cpr_reset_ctrl`` holds the buffers' read sides for 16 core cycles after
+  a core reset, as in section Resets, so that a reset of the minimum length
+  no longer lets a read side read its write side's old pointer.
+* ``cpr_lane_rx`` keeps up to two blocks that wait for the write slot, each
+  behind the slip entries owed before it, with slip entries owed after the
+  last one counted apart (*Eggshell-CPR interface*, section Full buffer).
+  A count jump while an earlier entry is owed then costs neither the
+  block nor the row count. The second queue entry adds 64 flops and a
+  64-bit multiplexer to each lane.
+

@@ -32,8 +32,9 @@ time, so every delay in the core is counted in groups.
        resets, stops of ``core_clk``).
    * - ``receiver.py``
      - Header check, descrambler and row-count rules of each lane receiver
-       with its erased and slip entries, its write slot and one-entry
-       register, the deskew with its stale markers and counters, the
+       with its erased and slip entries, its write slot and its queue for
+       the entries owed (one entry in the frozen model, two from release
+       2.1), the deskew with its stale markers and counters, the
        gearbox's split of every row into three groups, the reset of each
        domain, and full buffers while ``core_clk`` is stopped.
    * - ``datapath.py``
@@ -675,6 +676,278 @@ search unit testbench is the ECO's and is not run again for release 1.4.
 ``scripts/test_power_breakdown.py`` tests the power breakdown script on a
 made-up sign-off folder and on six broken copies of it, each of which must
 make the script stop with its own message.
+
+Release 2.1
+-----------
+
+Release 2.1 fixes two faults at the lane front end (*Eggshell-CPR plan*,
+section Release 2.1). After a core reset of the shortest length the read
+sides now stay in reset for 16 more core cycles, and the lane receiver
+keeps the blocks that wait for its write slot in a two-entry queue, with
+the slip entries owed before each queued block and after the last one. A
+data block that comes after a slip entry, up to the next marker, is left
+out whenever it arrives in a cycle where an owed entry is written
+(*Eggshell-CPR interface*, section Full buffer). Its own slip entry is still
+owed and its row count and history are kept, so a count jump on a data
+block adds no entry to the queue.
+
+The model, cases and testbench of release 2.1 are the ECO's with two more
+patches, ``fix_model.patch`` and ``fix_bench.patch``, applied after the
+RTL's ``fix_rtl.patch``. Everything above holds for the copy too, with
+these changes.
+
+Model
+~~~~~
+
+- ``LaneReceiver`` keeps the queue of two blocks, the slip entries owed
+  before each of them (up to three) and after the last one, and a flag
+  that is set from a slip entry to the next marker. While that flag is set
+  or the block has a count jump of its own, a data block that arrives as
+  an owed entry is written is left out, with its slip entry added to those
+  owed. Blocks lost one after another owe one slip entry together.
+- A core reset resets every receiver and starts a new deskew, so no entry
+  written before the reset is read after it and the reset writes no slip
+  entry.
+- Events of kind ``counter_read`` give the value of one counter at a line.
+  The model checks that the counter holds the same value 32 lines before
+  and after that line, so that the crossing delays cannot change the
+  answer.
+- ``LinkBuilder.count_error`` flips one bit of a data block's row count
+  (block bit 62 + bit), and ``expect_restart`` asks for a group with the
+  start flag within a number of lines after every lane has sent a line.
+
+Cases
+~~~~~
+
+Each new check reads SLIP_COUNT_0 to SLIP_COUNT_3, REALIGN_COUNT and
+MARKER_COUNT in traffic, 16 lines apart, before and after its fault, and
+the generator stops if a counter moves by other than the step that the
+check asks for, so that a change of the model cannot make the check empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Case
+     - Traffic
+     - Counter steps and restarts
+   * - ``reset_core``
+     - core resets of 8 core cycles in flowing traffic, one in mid-period
+       (row 10240) and one 30 rows after marker row 16384
+     - from zero after each reset, MARKER_COUNT 1 and every SLIP_COUNT 0
+       60 rows after the next marker row, a start group within 80 lines
+       of that marker row, and no group before it
+   * - ``errors``
+     - count hits in rows r and r + 2 of four unbroken rows on every lane
+       while aligned (the queue-taken case)
+     - SLIP_COUNT +4 on every lane, REALIGN_COUNT +1
+   * - ``errors``
+     - a hit in the last data block before marker row 20480 on lanes 0, 1
+       and 3 (unaligned), and before marker row 28672 on lane 2 alone
+       (aligned)
+     - SLIP_COUNT +2 on each lane hit, MARKER_COUNT +1, REALIGN_COUNT +1
+       at 28672, and a start group within 80 lines of each marker row
+   * - ``errors``
+     - hits in the last two data blocks before marker row 40960 on every
+       lane, with no idle from the first hit to three rows after the
+       marker, while aligned
+     - SLIP_COUNT +3 on every lane, REALIGN_COUNT +1, MARKER_COUNT +1,
+       and a start group within 80 lines of the marker row
+
+The single hit gives, on its lane, a slip entry, the hit block (erased), a
+slip entry and the marker. In the double hit the second hit block is left
+out, the marker joins the queue behind its own slip entry, and no block
+after the marker is lost, so output resumes with the first group after
+it. Each marker check in ``errors`` has a marker period before it, so that
+a design that misses one has aligned again before the next. ``errors`` now
+runs to row 41260 (42,054 lines, 89,951 groups out).
+
+Testbench
+~~~~~~~~~
+
+- The testbench finds its case folder next to its own source
+  (``__FILE__``), so the same file runs the cases of whichever copy it
+  stands in.
+- From a core reset in mid-traffic until every lane has sent the next
+  marker row, any group on ``sym_out`` fails the run, because the
+  deskew is unaligned and the datapath empty. The first group after that
+  must carry the start flag.
+- Event kind 8 reads a counter once every lane has reached the event's
+  line and the answer must come within 32 lines. Each read is judged by
+  its step since the last read of the same counter (or since the last
+  core reset), against the model's step, so that a fault is reported by
+  the check in whose lines it happened. The counters at the end of the run
+  are still compared whole.
+- Event kind 9 asks for a group with the start flag within its number of
+  lines after every lane has reached its line.
+- The expected output list holds up to 131,072 groups.
+
+Unit tests
+~~~~~~~~~~
+
+``model/test_model.py`` gains these tests. Each works a lane stream
+through ``LaneReceiver`` alone, or four lanes through ``Link``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Test
+     - Checks
+   * - ``test_lane_receiver_full_buffer``
+     - (changed) the first row after the restart is left out as the owed
+       slip entry is written, and the rows after it are data; with room
+       for two of three erased rows, row 32 is left out as row 31 is
+       written
+   * - ``test_lane_receiver_count_hit_before_marker``
+     - slip entry, erased hit block, slip entry, marker, then the first
+       data block after the marker erased
+   * - ``test_lane_receiver_count_hits_before_marker``
+     - slip entry, erased row -2, slip entry, slip entry, marker, erased
+       row 1, with row -1 left out and no other row missing
+   * - ``test_lane_receiver_count_hits_queue_full``
+     - four slip entries, row 0 erased, rows 1 to 4 left out, row 5 data
+   * - ``test_count_hits_before_marker_restart``,
+       ``test_count_hit_lane_before_marker_restart``
+     - with hits in the last two data blocks before marker row 4096 on
+       every lane, or on lane 1 alone, a start group after that marker
+       row, REALIGN_COUNT 1, MARKER_COUNT 2 and SLIP_COUNT 3 on each lane
+       hit
+   * - ``test_lane_receiver_lost_rows_one_slip``
+     - six rows lost in a row owe one slip entry
+   * - ``test_short_core_reset``
+     - after a core reset of eight cycles the first group is the first
+       after marker row 4096, with the start flag, and no slip entry is
+       counted
+
+Each test was seen to fail on a broken copy of the model. With the old
+rule, in which a block is left out only when the queue is full, six of the
+lane tests fail, among them both restart tests with REALIGN_COUNT 2 for 1.
+A copy in which every lost block owes its own slip entry fails
+``test_lane_receiver_full_buffer`` and
+``test_lane_receiver_lost_rows_one_slip``, a copy that never leaves a
+block out fails the same six as the old rule, and a copy whose core reset
+keeps the deskew fails ``test_short_core_reset``.
+
+Seen to fail without the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same model, cases and testbench were run on the ECO's RTL without
+``fix_rtl.patch``. The testbench failed ``reset_core`` and ``errors`` and
+passed the other ten runs. Each new check failed in its own lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - First failure without the fix
+   * - short core reset
+     - ``SLIP_COUNT_0 read 1 at line 13110, the model gives 0 (a step of 1
+       since reset, the model's 0): slip entries were read that the lane's
+       stream does not owe``, on every lane and at both resets
+   * - queue taken
+     - ``SLIP_COUNT_0 read 4 at line 17927, the model gives 5 (a step of 3
+       since line 17520, the model's 4): slip entries that the lane's
+       stream owes were not read``, on every lane
+   * - single hit, unaligned
+     - ``no group with the start flag within 80 lines of the marker row at
+       line 20877, so output did not resume at that marker row``, then
+       ``MARKER_COUNT ... (a step of 0 since line 20651, the model's 1)``
+   * - single hit, aligned
+     - the same at line 29219, then ``MARKER_COUNT ... (a step of 0 since
+       line 28994, the model's 1)``
+   * - double hit
+     - ``SLIP_COUNT_0 read 8 at line 41794, the model gives 10 (a step of
+       2 since line 41427, the model's 3): slip entries that the lane's
+       stream owes were not read``, on every lane
+
+With the fix every run passes. The figures below come from runs of the
+release's configuration on a copy of the fixed sources, ``signoff run``
+with ``--only design,bench,coverage`` and ``--only design,bench,mutants``,
+and the whole sign-off of release 2.1 repeats them (run record *Lane
+front-end fixes*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 20 of 20 items, 12 runs, 3.9 s of simulation; the bench check took
+       41 to 43 s with its build
+   * - coverage
+     - lines 98.6% (992 of 1,006), branches 96.3% (314 of 326)
+   * - mutants, all
+     - 26 of 30 caught (86.7%, bar 85%), 3 proved equivalent
+   * - mutants, control
+     - 17 of 20 caught (85%, bar 70%), 1 proved equivalent
+
+Known weaknesses and misses of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The testbench's short core resets showed the stray slip entries of the
+  fault but never the groups that the read side re-sends, because its
+  resets fall at another phase to the lane clocks than the one that
+  re-reads whole entries. That part of the fault is covered by reasoning
+  about the read hold, not by a run.
+- The model takes a core reset at a line and resets every receiver for its
+  length in lines, with no crossing delay. Around a reset the generator
+  holds the traffic to the rules under Resets in the cases, so the
+  outcome does not depend on the timing, but the model does not check the
+  cycle at which each side leaves reset.
+- The read hold of 16 core cycles covers lane clocks down to about 210 MHz.
+  Every run uses lane clocks near 366.7 MHz, and nothing tests a slower
+  one.
+- Without the fix, the double hit resumed output at its marker row as
+  well, so its restart check and REALIGN_COUNT read passed there. It
+  failed on the slip counts alone. The release-2.1 rule (left out whenever
+  an owed entry is written) and the earlier rule (left out only when the
+  queue is full) differ on that check in the model's unit tests, but no
+  RTL with the earlier rule was run against these cases.
+- Seven mutants survive, all in ``cpr_lane_rx`` or in the read side's
+  reset status:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 10 45 45
+
+     * - Mutant
+       - Fault
+       - What would show it
+     * - 14
+       - an owed queue entry written with no room
+       - a full buffer while blocks are queued
+     * - 15
+       - the ninth missing block writes its slip entry while busy or full
+       - nine missing blocks while entries are owed or the buffer is full
+     * - 20
+       - the second queued block loses two of its owed slip entries
+       - two or more slip entries owed before the second queued block
+     * - 28
+       - two owed slip entries become three when a block is lost
+       - a lost block while two slip entries are owed
+     * - 103
+       - the first flop of a read-status synchronizer not reset
+       - a reset that meets a change of the other domain's state
+     * - 106
+       - the decoded block's row flag not reset
+       - a reset that meets a row block in flight
+     * - 108
+       - a left-out block clears the flag that leaves out the blocks
+         after it
+       - a full buffer while a block after a slip entry waits; in a link
+         with idles the entries it adds are dropped by the deskew unread
+
+  A stop of ``core_clk`` in ``buffer_full`` that filled the buffers two
+  rows after marker row 20480, with a count hit in the row before it, would
+  have held two queued blocks at the fill (mutant 14). It could not be
+  kept: the testbench's stop check holds the traffic to the specification's
+  example (one slip entry a lane and REALIGN_COUNT + 1 across a stop), and
+  the model does not know the deskew's wait for 12 entries after the
+  alignment on that marker row, so the loop bound check failed on the
+  design with the fix (276 cycles for 27 groups). That stop needs a check
+  of its own in the testbench, with the model's counter values.
 
 Known weaknesses and misses
 ---------------------------

@@ -37,3 +37,34 @@ into ``build/eggshell_cpr_eco``, the cone swap on the frozen design's routed
 database (``eco.mk``), routing, fill, the final database, the views and the
 project's own checks. Its sign-off configuration is
 ``signoff/eggshell_cpr_eco.toml``.
+
+Fixes of release 2.1
+--------------------
+
+Release 2.1 fixes two faults at the lane front end (*Eggshell-CPR plan*,
+section Release 2.1) and is laid out anew from synthesis, so its patches go
+onto a copy that holds the ECO's patches too. ``make fix-source`` applies
+all six to a copy in ``build/fix`` and generates that copy's cases from its
+model, and ``make COMPACT=1`` builds release 2.1 from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changes
+   * - ``fix_rtl.patch``
+     - ``cpr_reset_ctrl``: the read sides held for 16 core cycles after a
+       core reset; ``cpr_lane_rx``: a two-entry queue for the blocks that
+       wait for the write slot, with the slip entries owed before each
+       block and after the last one
+   * - ``fix_model.patch``
+     - the lane receiver's queue and the core reset of the reference model,
+       their unit tests, row-count hits and counter reads in the case
+       generator, and the new traffic of ``reset_core`` (two core resets of
+       eight cycles in flowing traffic) and ``errors`` (row-count hits
+       before and between marker rows)
+   * - ``fix_bench.patch``
+     - the block testbench reads the cases of the copy it stands in, fails
+       on any group between a core reset and the next marker row, and
+       checks counter reads in traffic and the restart at a marker row
+

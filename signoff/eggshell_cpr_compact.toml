@@ -1,10 +1,10 @@
-# Sign-off configuration of release 2.0 of eggshell_cpr: the compact derivative, a new layout of release
-# 1.3.1's function in a die of at most 16,085 um2
+# Sign-off configuration of release 2.1 of eggshell_cpr: the compact derivative with the lane front end's
+# fixes, a new layout from synthesis in a die of at most 16,085 um2
 include = "signoff/eggshell_cpr_compact.limits.toml"
-design = "build/eco/design.json"
+design = "build/fix/design.json"
 
 [files]
-# A synthesis of the patched RTL in full, with the frozen design's synthesis script and settings
+# A synthesis of the fixed RTL in full, with the frozen design's synthesis script and settings
 synth = "build/eggshell_cpr_compact/1_synth.v"
 def = "build/eggshell_cpr_compact/6_final.def"
 gds = "build/eggshell_cpr_compact/6_final.gds"
@@ -89,11 +89,11 @@ modes = ["func"]
 reason = "reset state of the other domain of an elastic buffer, through a reset synchronizer and two more flops"
 
 # Mutants
-# The RTL, bench and cases are release 1.3.1's, and they are drawn as in its configuration. There only
-# the search unit had changed; the other units are the frozen design's, whose own configuration draws
-# its mutants over every module, so here they are simulated as written. The top cannot be
-# kept, so its wiring joins the draw. The synchronizers and test multiplexers stand only inside
-# kept units, so they need no entry.
+# The draw covers the units changed since the frozen design: the search unit, the lane receiver and the
+# reset control. The other units are the frozen design's, whose own configuration draws its mutants
+# over every module, so here they are simulated as written. The top cannot be kept, so its wiring joins
+# the draw. The reset synchronizers inside the reset control join the draw with it; the other
+# synchronizers and test multiplexers stand only inside kept units.
 [[mutants.keep]]
 module = "cpr_bps_rotate"
 reason = "unchanged from the frozen design"
@@ -139,15 +139,7 @@ module = "cpr_iq_corrector"
 reason = "unchanged from the frozen design"
 
 [[mutants.keep]]
-module = "cpr_lane_rx"
-reason = "unchanged from the frozen design"
-
-[[mutants.keep]]
 module = "cpr_phase_unwrap"
-reason = "unchanged from the frozen design"
-
-[[mutants.keep]]
-module = "cpr_reset_ctrl"
 reason = "unchanged from the frozen design"
 
 [[mutants.keep]]
