@@ -10,7 +10,7 @@ from pathlib import Path
 # and test
 OUTLINES = {
     "frozen": {"core": (106.056, 170.640), "utilization": 0.52, "die_area_max": 18924},
-    "compact": {"core": (98.496, 155.520), "utilization": 0.61, "die_area_max": 16085},
+    "compact": {"core": (98.496, 155.520), "utilization": 0.62, "die_area_max": 16085},
 }
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6

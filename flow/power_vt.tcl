@@ -192,6 +192,17 @@ for {set round 0} {$round < 2000} {incr round} {
 }
 puts [format "%d cells given back their flavour on paths under %.0f ps" $restored $power_vt_keep]
 
+# The give-back stops at a path with no swapped cell on it or among its nets' loads. On release 2.1's
+# layout such a path ended 1.8 ps short, with its capture clock 51 ps ahead of its launch clock. Its own
+# cells then take a faster flavour instead, aimed 2 ps above the slack kept in hand, since the repair
+# stopped 0.1 ps short of its margin there.
+if {[worst_slack max $setup_scenes] < $power_vt_keep} {
+  set mend_before [worst_slack max $setup_scenes]
+  repair_timing -setup -sequence vt_swap -setup_margin [expr {$power_vt_keep + 2.0}]
+  puts [format "Setup repair by threshold swaps on the paths left short: worst setup %.1f ps before, %.1f ps after" \
+    $mend_before [worst_slack max $setup_scenes]]
+}
+
 set setup_after [worst_slack max $setup_scenes]
 set hold_after [worst_slack min {fast_func fast_shift slow_func slow_shift}]
 set counts [dict create]
