@@ -13,8 +13,9 @@ here holds for it too unless that section says otherwise. Release 1.3.1
 adds tests only, so its layout and views are release 1.3's. Releases 1.4
 (power recovered in the layout) and 1.5 (a metal-only change of the supply
 grid) keep the ports, pins, outline and abstract; the supply current,
-static drop and clock insertion below are release 1.5's. Release 2.0, a
-compact derivative in a smaller die, has a section of its own at the end.
+static drop and clock insertion below are release 1.5's. Releases 2.0 and
+2.1, a compact derivative in a smaller die, have a section of their own at
+the end.
 A clean rebuild of a later commit gives the same layout as long
 as the RTL, constraints and flow scripts are unchanged, and the release
 record states whether it did.
@@ -343,17 +344,22 @@ Its timing models differ from release 1.2's by a fraction of a ps on the
 port arcs, and a chip that takes release 1.3 should read the views in
 ``views/eco/`` and the rest of the hand-off from ``build/eggshell_cpr_eco/views``.
 
-Compact derivative (release 2.0)
---------------------------------
+Compact derivative (releases 2.0 and 2.1)
+-----------------------------------------
 
 Release 2.0 is the same block in a smaller die: the function, ports,
 interfaces, clocks, resets, control stream and test are release 1.3.1's,
 and what the sections above say of them holds. The outline, the pins, the
 supply straps, the currents, the drop, the clock insertion and the views
-are its own. The figures below come from the layout built by ``make
-COMPACT=1 views`` from 53ba0e3 and the whole sign-off of
-``signoff/eggshell_cpr_compact.toml`` on it (run record *Compact
-derivative*).
+are its own. Release 2.1 is release 2.0 with the lane front end's two
+fixes (*Eggshell-CPR interface*, sections Full buffer and Resets), laid out
+anew in the same outline: its abstract is release 2.0's byte for byte, so
+the outline, pins and straps below hold for both, and its timing models,
+currents, drop and insertion are its own. A chip that takes release 2.0
+takes release 2.1 by reading its new timing models and hand-off
+constraints. The figures below come from release 2.1's layout, built from
+80adc5a, and the whole sign-off of ``signoff/eggshell_cpr_compact.toml`` on
+it (run record *Lane front-end fixes*).
 
 The die is 101.952 x 157.680 um (16,075.8 um2), with the core inset by
 1.728 um on the west and east edges and 1.080 um on the south and north
@@ -413,7 +419,7 @@ abut side by side in the same orientation with their reserved tracks on
 the chip's grid, where releases 1.0 to 1.5 needed a gap of 0.120 um.
 
 On the sustained workload at the typical corner the derivative draws
-108.35 mW, 72.44 mW of it in the memories, 154.8 mA into ``VDD`` and the
+108.70 mW, 72.44 mW of it in the memories, 155.3 mA into ``VDD`` and the
 same out of ``VSS``. The ir check's currents give each M9 strap, in mA
 (``python3 scripts/strap_currents.py --signoff build/signoff/eggshell_cpr_compact``):
 
@@ -433,13 +439,13 @@ same out of ``VSS``. The ir check's currents give each M9 strap, in mA
      - 99.928
    * - current
      - 24.6
-     - 16.5
-     - 10.7
-     - 23.1
-     - 8.8
-     - 7.6
-     - 8.2
-     - 14.7
+     - 16.4
+     - 10.6
+     - 22.7
+     - 8.9
+     - 8.0
+     - 8.5
+     - 14.8
      - 30.7
      - 10.0
 
@@ -457,20 +463,20 @@ same out of ``VSS``. The ir check's currents give each M9 strap, in mA
      - 83.728
      - 94.528
    * - current
-     - 35.8
-     - 9.1
-     - 20.2
-     - 14.7
-     - 7.9
-     - 7.5
-     - 9.6
-     - 25.4
+     - 35.7
+     - 9.0
+     - 19.9
+     - 14.5
+     - 8.3
+     - 7.8
+     - 9.8
+     - 25.5
      - 24.6
 
 The VDD strap at 89.128 um, over the seam of the two symbol delay columns,
 carries 30.7 mA, and VSS's strap at 8.128 um, beside the lane memories,
-35.8 mA. With both nets fed at their M9 straps the static drop inside the
-block is at most 9.82 mV, 1.40% of the supply (``VSS``; ``VDD`` 8.89 mV,
+35.7 mA. With both nets fed at their M9 straps the static drop inside the
+block is at most 9.84 mV, 1.41% of the supply (``VSS``; ``VDD`` 8.88 mV,
 1.27%), within the block's 2.0%, which leaves the chip's grid its 1.0%
 (7.0 mV) as for release 1.5.
 
@@ -485,25 +491,28 @@ the 5% derate):
      - SS, first and last (ps)
      - FF, first and last (ps)
    * - ``core_clk``
-     - 288.0 to 333.8
-     - 166.1 to 191.6
+     - 274.1 to 328.6
+     - 157.2 to 188.2
    * - ``lane0_rclk``
-     - 139.6 to 164.4
-     - 79.7 to 94.4
+     - 141.1 to 166.0
+     - 79.7 to 95.3
    * - ``lane1_rclk``
-     - 139.7 to 162.3
-     - 78.7 to 93.0
+     - 141.0 to 165.8
+     - 79.4 to 95.1
    * - ``lane2_rclk``
-     - 145.2 to 162.6
-     - 82.6 to 93.3
+     - 145.0 to 165.5
+     - 82.5 to 94.8
    * - ``lane3_rclk``
-     - 143.0 to 161.9
-     - 81.4 to 93.2
+     - 144.9 to 167.0
+     - 82.4 to 96.2
    * - ``scan_clk``, shift
-     - 275.8 to 337.8
-     - 161.6 to 194.4
+     - 265.4 to 326.2
+     - 157.4 to 188.0
 
-To take release 2.0 in place of release 1.5, the chip must:
+The first sink of ``core_clk`` is a memory of the corrector update; the
+registers alone span 34.8 ps at SS (sign-off's ``clocks``).
+
+To take release 2.0 or 2.1 in place of release 1.5, the chip must:
 
 - give each instance the new, smaller slot and read the new abstract
   (``views/compact/eggshell_cpr.lef``);

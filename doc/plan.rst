@@ -979,15 +979,16 @@ logs and the area counts of the floorplan stage give:
 
 .. code-block:: text
 
-   release 2.1       49,005 cells (14 of them macros), 9,412 registers, 8,731.4 um2
+   release 2.1       49,383 cells (14 of them macros), 9,412 registers, 8,780.1 um2
    release 2.0       48,131 cells (14 of them macros), 9,123 registers, 8,596.0 um2
    release 1.3.1     47,666 cells (release 1.2's netlist with the swapped cone), 8,509.3 um2 at 1.2
-   cells after scan swap   7,877.5 um2 in release 2.1 (9,348 flops swapped), 7,721.0 in 2.0 (9,059)
+   cells after scan swap   7,926.2 um2 in release 2.1 (9,348 flops swapped), 7,721.0 in 2.0 (9,059)
    macros                  1,617.3 um2
 
 Release 2.0's fresh synthesis has 465 cells (1.0%) and 67.9 um2 of cells
 after scan swap (0.9%) more than release 1.3.1's netlist, and release
-2.1's fixes add 874 cells, 289 of them registers, and 156.5 um2 (2.0%). The cells after scan swap
+2.1's fixes add 1,252 cells, 289 of them registers, and 205.2 um2 (2.7%)
+of cells after scan swap. The cells after scan swap
 and the macros need 9,338.3 um2.
 
 Outline
@@ -1013,7 +1014,7 @@ core of about 1.6:1 within the goal:
    width    16,085 / 157.68 - 3.456 = 98.55 -> 98.496 um (1,824 sites)
    core     98.496 x 155.520 = 15,318.1 um2, 1.579:1
    die      101.952 x 157.680 = 16,075.8 um2, 84.95% of 18,923.7
-   utilization  9,338.3 / 15,318.1 = 61.0 % (release 2.0); 9,494.8 / 15,318.1 = 62.0 % (release 2.1)
+   utilization  9,338.3 / 15,318.1 = 61.0 % (release 2.0); 9,543.5 / 15,318.1 = 62.3 % (release 2.1)
 
 Rounding the height up to 157.68 um (584 rows) would give a die of
 16,296 um2, over the goal. The core's west edge stays at 1.728 um, a whole

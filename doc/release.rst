@@ -1,5 +1,149 @@
-Eggshell-CPR release 2.0
+Eggshell-CPR release 2.1
 ========================
+
+Release 2.1 hands over the compact derivative of ``eggshell_cpr``, the
+IQ-correcting carrier phase recovery block of the 60 GHz backhaul
+receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
+and 14 SRAM macros, with two faults at the lane front end fixed. It is a
+new layout from a synthesis of the fixed RTL in release 2.0's outline
+(101.952 x 157.680 um, 16,075.8 um2) with release 2.0's settings, so its
+pins, supply straps and abstract are release 2.0's byte for byte and its
+timing models are its own. Release 2.1 is the commit that records its
+release run, in *Release runs* in ``runs/``.
+
+Changes from release 2.0
+------------------------
+
+- A core reset of the minimum length, eight ``core_clk`` cycles, let each
+  elastic buffer's read side leave reset before its write side had entered
+  it, so the read side read its write side's old pointer: old entries were
+  read again, slip entries were counted that the link never caused, and at
+  some phases groups already delivered were sent again. The read sides
+  now stay in reset for 16 core cycles after the core domain leaves reset
+  (*Eggshell-CPR interface*, section Resets), which covers lane clocks
+  down to about 210 MHz.
+- A row-count jump while the lane receiver's write slot was taken dropped
+  the block, owed a slip entry and forgot the row count, although the
+  buffer had room. One bit error in the row count of the last data block
+  before a marker row cost a marker period of output. Blocks now wait in a
+  two-entry queue behind the slip entries owed, and a data block after a
+  slip entry, which the deskew drops unread, is left out while entries are
+  owed (*Eggshell-CPR interface*, section Full buffer).
+- The fixes and their tests are patches in ``eco/`` on a copy with release
+  1.3's (``make fix-source``, ``build/fix``). The model, the cases of
+  ``reset_core`` and ``errors`` and the testbench gain the tests, each seen
+  to fail without the fixes (*Eggshell-CPR verification*, section Release
+  2.1). The configuration draws mutants in the lane receiver and the reset
+  control as well.
+- The threshold swaps of the power recovery let the repair make a short
+  path's own cells faster where their give-back cannot reach it, and the
+  floorplan check holds the derivative to 62% starting utilization.
+- ``make signoff`` and CI build and check release 2.1 alone. The flows of
+  releases 1.2 to 1.5 stay in the tree, and their last release runs were
+  on commit 77ae79c.
+
+The receiver's queue adds 289 registers, and the fresh synthesis has
+49,369 cells against release 2.0's 48,117; the cells after scan swap and
+the memories start at 62.3% of the core, against 61.0%.
+
+Figures
+-------
+
+From the whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
+``--record`` on the layout built from 80adc5a, and ``make COMPACT=1
+own-checks`` on the same build (run record *Lane front-end fixes*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.0
+   * - starting and routed utilization
+     - 62.3%, 65.7%
+     - 61.0%, 64.3%
+   * - setup at SS, func
+     - +9.4 ps
+     - +3.4 ps
+   * - hold, both modes at FF
+     - +9.0 ps
+     - +9.5 ps
+   * - ``core_clk`` insertion at SS, skew at the registers (sign-off)
+     - 328.6 ps, 34.8 ps
+     - 333.8 ps, 45.8 ps (own check)
+   * - ``scan_clk`` skew in shift, SS and FF
+     - 60.8 ps, 30.6 ps
+     - 62.0 ps, 32.8 ps
+   * - power, block and logic (typical corner, sustained workload)
+     - 108.70 mW, 36.26 mW
+     - 108.35 mW, 35.91 mW
+   * - static drop, worse net
+     - 1.41% (9.84 mV, VSS)
+     - 1.40% (9.82 mV, VSS)
+   * - signal wire, vias
+     - 239,741 um, 483,002
+     - 236,955 um, 467,486
+
+Views
+-----
+
+``make COMPACT=1 views`` builds every view of release 2.1 into
+``build/eggshell_cpr_compact/views``. The abstract, ``views/compact/eggshell_cpr.lef``,
+is release 2.0's byte for byte, so the chip's floorplan, pins and grid
+connections stay as for release 2.0. The timing models at SS and FF are
+new and committed in ``views/compact/``, and sign-off's rebuilt check
+proves both equal to a rebuild. ``make COMPACT=1 views-check`` read the
+views back and passed: the hand-off netlist, parasitics and SDCs gave
+sign-off's slack within 0.1 ps, and the models' port arcs came within
+0.7 ps of flat timing. *Integration notes*, section Compact derivative,
+gives the currents, drop and insertion of release 2.1.
+
+Sign-off
+--------
+
+The whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
+``--record`` ended in SIGNOFF PASS, 29 checks passed, among them
+``bench``, ``coverage`` (98.6% of lines, 96.3% of branches), ``mutants``
+(26 of 30, control 17 of 20), ``gatesim``, ``equiv``, ``rtl``, ``slack``,
+``clocks``, ``ir``, ``drc``, ``lvs``, ``rebuilt`` and ``goals``. Every own
+check passed on that layout.
+
+Acceptance
+----------
+
+``make COMPACT=1 check-gray`` gives 197.3 ps of delay and 30.5 ps of skew
+at SS, 93.3 ps and 14.1 ps at FF, against 800 ps and 300 ps. The
+sign-off's ``gatesim`` ran every bench run, ``skew_ppm`` with 8 blocks of
+lane skew and +/-200 ppm among them, on the synthesized and the final
+netlist, from three random starts and from all ones, and all passed.
+
+Open items and weaknesses
+-------------------------
+
+- The derivative starts at 62.3% utilization, where the specification asks
+  for 52%, because the die goal sets the outline.
+- Seven mutants survive in the lane receiver and the reset control, each
+  needing a full buffer or a reset that meets traffic in flight that no
+  bench run makes (*Eggshell-CPR verification*, section Release 2.1).
+- The bench's short core resets showed the stray slip entries of the
+  fault but not the groups sent twice, which depend on the reset's phase.
+- The read hold covers lane clocks down to about 210 MHz; nothing tests a
+  slower lane clock.
+- An erased row is written ahead for a missing block only while no
+  earlier entry is owed, so a single lost row in the few rows after a
+  count jump can still end in a slip entry and a realignment.
+- ``core_clk`` skew with the memories' clock pins is 54.5 ps at SS, the
+  earliest being a corrector update memory at 274.1 ps.
+- ``rtl`` proves 7,606 of 9,561 registers' next states equal to the RTL
+  and rests the rest on 64 random runs of 20,000 cycles, with no
+  difference, rather than a proof, as in release 2.0.
+- The drop is static and at the typical corner; dynamic drop, current
+  density and the memories' own grids were not checked. The deck drew 36
+  of the die's 176 windows.
+- Releases 1.2 to 2.0 keep both faults.
+
+Release 2.0
+-----------
 
 Release 2.0 hands over a compact derivative of ``eggshell_cpr``, the
 IQ-correcting carrier phase recovery block of the 60 GHz backhaul
@@ -16,7 +160,7 @@ derivative from its own netlist; *Release runs* in ``runs/`` gives what
 its release runs showed.
 
 Changes from release 1.5
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL, model, cases, testbench, patches, workload and constraints are
 release 1.3.1's, unchanged. With ``make COMPACT=1`` the flow builds the
@@ -53,7 +197,7 @@ leaves, and the floorplan check takes the outline's targets by name
 (``--outline``).
 
 Figures
--------
+~~~~~~~
 
 From the whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
 ``--record`` on the layout that ``make COMPACT=1 views`` built from 53ba0e3,
@@ -95,7 +239,7 @@ derivative*, which also sets them beside release 1.5's):
      - 258,904 um, 479,125
 
 Views
------
+~~~~~
 
 ``make COMPACT=1 views`` builds every view of release 2.0 from a clean
 checkout, into ``build/eggshell_cpr_compact/views``: the GDS, the abstract,
@@ -112,7 +256,7 @@ both corners, and the models' port arcs came within 0.7 ps of flat
 timing.
 
 Sign-off
---------
+~~~~~~~~
 
 The whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
 ``--record`` on the layout that ``make COMPACT=1 views`` built from 53ba0e3
@@ -128,7 +272,7 @@ checkouts of the release are in *Release runs*: releases 1.2 to 1.5 on
 five configurations on one commit is still to be run.
 
 Acceptance
-----------
+~~~~~~~~~~
 
 ``make COMPACT=1 check-gray`` gives 203.8 ps of delay and 23.9 ps of skew
 at SS, 95.2 ps and 11.0 ps at FF, on the final layout with extracted
@@ -138,7 +282,7 @@ among them, on the synthesized and the final netlist of the derivative,
 and all passed.
 
 Open items and weaknesses
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The derivative starts at 61% utilization, where the specification asks
   for 52%, because the die goal sets the outline.

@@ -11,9 +11,10 @@ fourth whole run, and the fifth and sixth whole runs held them. The ECO's
 rows there come from a ``--record`` run of ``signoff/eggshell_cpr_eco.toml``
 on the layout of a6bb032, and release 1.4's from a ``--record`` run of
 ``signoff/eggshell_cpr_power.toml`` on the layout built from 3e61f7e, and release 1.5's from a ``--record`` run of
-``signoff/eggshell_cpr_grid.toml`` on the layout built from f1e757f, and release
-2.0's from a ``--record`` run of ``signoff/eggshell_cpr_compact.toml`` on the
-layout built from 53ba0e3. Overflow is the global router's, and DRC is the router's
+``signoff/eggshell_cpr_grid.toml`` on the layout built from f1e757f, and the
+compact derivative's from a ``--record`` run of
+``signoff/eggshell_cpr_compact.toml`` on release 2.1's layout, built from
+80adc5a (release 2.0's, from 53ba0e3, were written over). Overflow is the global router's, and DRC is the router's
 marker count.
 
 .. list-table::
@@ -419,3 +420,43 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 55,714
      - 8,234.7
+   * - release 2.1, run 1: the receiver leaving blocks out only when its queue is full (*Lane front-end fixes*)
+     - working tree before adfa241
+     - routed; sign-off's layout and timing checks passed; not released, the receiver's rule changed
+     - +10.4
+     - 0
+     - +7.7
+     - 0
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 54,055
+     - 8,304.7
+   * - release 2.1, run 2: the released RTL, threshold swaps stopped
+     - working tree before 80adc5a
+     - routed repair (+15.4 ps, hold +10.2); threshold swaps stopped at -1.8 ps under the 5 ps kept in hand
+     - -1.8
+     -
+     - +9.5
+     - 0
+     - 0 router markers
+     - 58,414
+     - 8,580.1
+   * - release 2.1, run 2 with the repair of paths left short, aimed at 5 ps
+     - working tree before 80adc5a
+     - threshold swaps stopped at +4.9 ps
+     - +4.9
+     -
+     - +9.5
+     - 0
+     - 0 router markers
+     - 58,414
+     - 8,580.1
+   * - release 2.1, run 2 with the repair aimed at 7 ps, whole sign-off with ``--record`` (*Lane front-end fixes*)
+     - 80adc5a
+     - GDS and views, SIGNOFF PASS (29 passed), own checks and read-back passed, DEF md5 9ef9117c
+     - +9.4
+     - 0
+     - +9.0
+     - 0
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 54,627
+     - 8,380.8
