@@ -896,6 +896,11 @@ Known weaknesses and misses of release 2.1
   holds the traffic to the rules under Resets in the cases, so the
   outcome does not depend on the timing, but the model does not check the
   cycle at which each side leaves reset.
+- An erased row is written ahead for a missing block only while no
+  earlier entry is owed, so a single lost row in the few rows after a
+  count jump, while the queue still holds an entry, ends in a slip entry
+  and a realignment rather than an erased row. This was found by reading
+  the RTL and is not tested.
 - The read hold of 16 core cycles covers lane clocks down to about 210 MHz.
   Every run uses lane clocks near 366.7 MHz, and nothing tests a slower
   one.

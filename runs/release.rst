@@ -1,6 +1,26 @@
 Release runs
 ============
 
+Release 2.1
+-----------
+
+Release 2.1 is commit fb65819, whose record this section completes. A
+clean clone of fb65819, with an empty HOME, ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 25 min 31 s, which made the fixed sources,
+rebuilt release 2.1's layout to GDS and views, and ran its sign-off with
+``--release`` and the own checks and read-back of the views after it. The
+routed DEF was the recorded one byte for byte (md5 9ef9117c), the
+``record`` check passed 21 of 21 figures, and the command exited 0:
+
+.. code-block:: text
+
+    SIGNOFF PASS eggshell_cpr_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    own checks passed
+    views check passed
+
+``make signoff`` no longer runs releases 1.2 to 2.0, so their verdicts
+here are those of the runs below.
+
 Release 2.0
 -----------
 

@@ -460,3 +460,13 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 54,627
      - 8,380.8
+   * - release 2.1 run, clean checkout of fb65819 (*Release runs*)
+     - fb65819
+     - GDS and views byte for byte (DEF md5 9ef9117c), release bars PASS (30 passed, record 21 of 21), own checks and read-back passed
+     - +9.4
+     - 0
+     - +9.0
+     - 0
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 54,627
+     - 8,380.8

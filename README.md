@@ -118,8 +118,11 @@ This is release 2.1 (*Eggshell-CPR release 2.1* in `doc/`). Its sign-off
 configuration, `signoff/eggshell_cpr_compact.toml`, ended in SIGNOFF PASS
 with the die (16,076 um2), the drop (1.41%) and the throughput as goals,
 and every own check and the views' read-back passed on the same build
-(run record *Lane front-end fixes*). The release run on a clean checkout
-of the release commit is in *Release runs* in `runs/`.
+(run record *Lane front-end fixes*). On a clean checkout of the release
+commit fb65819 with an empty HOME, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt the routed DEF byte for byte and passed the release bars (SIGNOFF
+PASS, 30 checks, `record` 21 of 21), with every own check and the views'
+read-back passing (*Release runs* in `runs/`).
 
 `signoff/pending` holds one row, which belongs to release 1.4's own
 configuration: its goal for the logic's power, missed at 36.2 mW against
