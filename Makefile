@@ -56,7 +56,7 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)_grid
 CHECKS_DIR := build/checks_grid
 endif
 # Compact derivative
-# With COMPACT=1 every target works on release 2.1, the compact derivative with the lane front end's
+# With COMPACT=1 every target works on release 2.2, the compact derivative with the lane front end's
 # fixes: a synthesis of the fixed sources in build/fix in full, in build/$(DESIGN)_compact, and the frozen
 # design's layout scripts with the derivative's settings (flow/compact_settings.tcl) read after the frozen ones.
 FIX_SOURCE := build/fix
@@ -319,10 +319,11 @@ eco:
 	$(MAKE) eco-source
 	$(MAKE) ECO=1 final
 
-# Fixed sources of release 2.1
+# Fixed sources of release 2.2
 # The lane front end's fixes go onto a copy with the ECO's patches, whose cases are generated again from
-# the fixed model.
-FIX_PATCHES := $(ECO_PATCHES) eco/fix_rtl.patch eco/fix_model.patch eco/fix_bench.patch
+# the fixed model. Release 2.1 took the first three fix patches alone.
+FIX_PATCHES := $(ECO_PATCHES) eco/fix_rtl.patch eco/fix_model.patch eco/fix_bench.patch \
+  eco/erased_rtl.patch eco/erased_model.patch eco/erased_bench.patch
 .PHONY: fix-source
 
 fix-source: $(FIX_SOURCE)/design.json
@@ -331,9 +332,9 @@ $(FIX_SOURCE)/design.json: scripts/eco_source.py $(FIX_PATCHES) design.json $(wi
 	python3 scripts/eco_source.py --out $(FIX_SOURCE) --patches $(FIX_PATCHES)
 
 # Sign-off
-# A clean rebuild of release 2.1 to GDS and the views, then the sign-off command and the project's own
+# A clean rebuild of release 2.2 to GDS and the views, then the sign-off command and the project's own
 # checks, which join by adding their targets to SIGNOFF_CHECKS. SIGNOFF_FLAGS passes options to the
-# command, such as --release. Release 2.1 is a new layout from synthesis, so the frozen design's layout
+# command, such as --release. Release 2.2 is a new layout from synthesis, so the frozen design's layout
 # and the ECO, power recovery and supply grid change on it (releases 1.2 to 1.5) are no longer part of
 # it: their targets stay (make eco, make POWER=1 views, make GRID=1 views, each with its sign-off-run
 # and own-checks).

@@ -261,35 +261,45 @@ later.
 
 The receiver writes one entry per lane cycle, or the erased rows of a gap
 together with the row after them. An erased row is written ahead for a
-missing block only while no earlier entry is owed and there is room for
-it. A slip entry and the block after it take two lane cycles, so a row
-block that arrives while earlier entries are owed waits in a two-entry
-queue and follows them in stream order. Each queued block carries the slip
-entries owed before it, and slip entries owed after the last queued block
-wait for the next one, up to three in each place.
+missing block only while there is room for it. A slip entry and the block
+after it take two lane cycles, so a row block that arrives while earlier
+entries are owed waits in a two-entry queue and follows them in stream
+order. Each queued block carries the slip entries owed before it (up to
+three), then the erased rows owed before it (up to eight). Slip entries
+owed after the last queued block wait for the next one, up to three.
 
-A data block that comes after a slip entry, up to the next marker, is
-left out if it arrives in a cycle where an owed entry is written, because
-the deskew drops every entry between a slip entry and the next marker
-unread. Its own slip entry, if it has one, is still owed, and its row
-count and history are kept. A count jump on a data block then adds no
-entry to the queue, and only a marker row's slip entry can make it grow.
-The idles that each lane sends between two marker rows empty it again,
-so it never overflows.
+A missing block that arrives while entries are owed, or while there is no
+room, still counts in g. Erased rows not yet written ahead are written one
+a lane cycle, in stream order, in the cycles in which the row count is
+known, nothing is owed, no row block arrives and there is room. When a row
+block with 1 <= m <= g finds fewer than m erased rows written ahead, the
+rest are owed before it. If nothing else is owed and the buffer has room
+for the block and all m erased rows, the next erased row is written in
+that cycle with those written ahead, and the block waits in the queue
+behind the others. If entries are owed, the block joins the queue with all
+m erased rows before it. For example, a block error right after a marker
+that had to wait behind a slip entry gives the slip entry, the marker, one
+erased row and the next block (erased, for want of history), and the
+deskew aligns on that marker row as usual.
+
+A data block that comes after a slip entry, up to the next marker, is left
+out if it arrives in a cycle where an owed entry is written, because the
+deskew drops every entry between a slip entry and the next marker unread.
+Its own slip entry, if it has one, is still owed, the erased rows owed
+before it are left out with it, and its row count and history are kept. A
+count jump on a data block then adds no entry to the queue, and only a
+marker row's slip entry can make it grow. The idles that each lane sends
+between two marker rows empty it again, so it never overflows.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Result
-   * - a row block finds no room for itself and the erased rows before it
+   * - with nothing owed, a row block finds no room for itself and the
+       erased rows before it
      - the block is lost, the receiver owes a slip entry and forgets the
        row count
-   * - a count jump after missing blocks for which not every erased row
-       could be written
-     - a slip, as in the case m > g: a slip entry is written if there is
-       room for it and the new block waits in the queue; with no room the
-       block is lost as above
    * - the ninth missing block, with no room
      - the receiver owes the slip entry and forgets the row count
    * - a row block in a cycle where an owed entry finds no room

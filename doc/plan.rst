@@ -973,23 +973,26 @@ The derivative's netlist is a synthesis of the patched RTL in full with
 the frozen design's synthesis script and settings, not release 1.2's
 netlist with a swapped cone. The outline below was derived from the first
 such netlist, release 2.0's (the ECO's copy of the sources in
-``build/eco``). Release 2.1 synthesizes the fixed sources in
-``build/fix`` (section Release 2.1) in the same outline. The synthesis
-logs and the area counts of the floorplan stage give:
+``build/eco``). Releases 2.1 and 2.2 synthesize the fixed sources in
+``build/fix`` (sections Release 2.1 and Release 2.2) in the same outline.
+The synthesis logs and the area counts of the floorplan stage give:
 
 .. code-block:: text
 
+   release 2.2       49,898 cells (14 of them macros), 9,444 registers, 8,825.3 um2
    release 2.1       49,383 cells (14 of them macros), 9,412 registers, 8,780.1 um2
    release 2.0       48,131 cells (14 of them macros), 9,123 registers, 8,596.0 um2
    release 1.3.1     47,666 cells (release 1.2's netlist with the swapped cone), 8,509.3 um2 at 1.2
-   cells after scan swap   7,926.2 um2 in release 2.1 (9,348 flops swapped), 7,721.0 in 2.0 (9,059)
+   cells after scan swap   7,973.7 um2 in release 2.2 (9,380 flops swapped), 7,926.2 in 2.1 (9,348),
+                           7,721.0 in 2.0 (9,059)
    macros                  1,617.3 um2
 
 Release 2.0's fresh synthesis has 465 cells (1.0%) and 67.9 um2 of cells
-after scan swap (0.9%) more than release 1.3.1's netlist, and release
-2.1's fixes add 1,252 cells, 289 of them registers, and 205.2 um2 (2.7%)
-of cells after scan swap. The cells after scan swap
-and the macros need 9,338.3 um2.
+after scan swap (0.9%) more than release 1.3.1's netlist, release 2.1's
+fixes add 1,252 cells, 289 of them registers, and 205.2 um2 (2.7%) of
+cells after scan swap, and release 2.2's change adds 515 cells, 32 of them
+registers, and 47.5 um2 (0.6%). The cells after scan swap and the macros
+need 9,338.3 um2 in release 2.0 and 9,591.0 um2 in release 2.2.
 
 Outline
 ~~~~~~~
@@ -1014,14 +1017,15 @@ core of about 1.6:1 within the goal:
    width    16,085 / 157.68 - 3.456 = 98.55 -> 98.496 um (1,824 sites)
    core     98.496 x 155.520 = 15,318.1 um2, 1.579:1
    die      101.952 x 157.680 = 16,075.8 um2, 84.95% of 18,923.7
-   utilization  9,338.3 / 15,318.1 = 61.0 % (release 2.0); 9,543.5 / 15,318.1 = 62.3 % (release 2.1)
+   utilization  9,338.3 / 15,318.1 = 61.0 % (release 2.0); 9,543.5 / 15,318.1 = 62.3 % (release 2.1);
+                9,591.0 / 15,318.1 = 62.6 % (release 2.2)
 
 Rounding the height up to 157.68 um (584 rows) would give a die of
 16,296 um2, over the goal. The core's west edge stays at 1.728 um, a whole
 number of M7 periods of three tracks (0.192 um), as the stitches need. The
-floorplan check holds the derivative to this core and to release 2.1's
-starting utilization of 0.62 +/- 0.01 (0.52 +/- 0.01 for releases 1.0 to
-1.5).
+floorplan check holds the derivative to this core and, from release 2.1
+on, to a starting utilization of 0.62 +/- 0.01 (0.52 +/- 0.01 for releases
+1.0 to 1.5).
 
 The global placer's target density keeps about the frozen design's
 headroom over the mean fill of the rows. There the cells after scan swap
@@ -1202,4 +1206,21 @@ Its sources are a copy with the ECO's patches and three more under
   A count jump while an earlier entry is owed then costs neither the
   block nor the row count. The second queue entry adds 64 flops and a
   64-bit multiplexer to each lane.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is release 2.1 with one more change to ``cpr_lane_rx``, laid
+out anew from synthesis in the same outline and with the same settings
+(``eco/erased_rtl.patch`` and its model and testbench patches, on the same
+copy in ``build/fix``). A block that goes missing while entries are owed
+still counts in the gap g, and its erased row is written ahead in the
+first cycles with nothing owed, no row block and room. A row block that
+finds fewer erased rows written ahead than it has lost, with m <= g,
+writes the next one in its own cycle and waits in the queue behind the
+rest, or joins the queue with all of them when entries are owed
+(*Eggshell-CPR interface*, section Full buffer). Each queue entry gains a
+4-bit count of the erased rows owed before its block, 32 flops in all.
+A slip entry is now written only where the row-count rules give one or
+where the buffer has no room.
 

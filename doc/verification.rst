@@ -896,11 +896,6 @@ Known weaknesses and misses of release 2.1
   holds the traffic to the rules under Resets in the cases, so the
   outcome does not depend on the timing, but the model does not check the
   cycle at which each side leaves reset.
-- An erased row is written ahead for a missing block only while no
-  earlier entry is owed, so a single lost row in the few rows after a
-  count jump, while the queue still holds an entry, ends in a slip entry
-  and a realignment rather than an erased row. This was found by reading
-  the RTL and is not tested.
 - The read hold of 16 core cycles covers lane clocks down to about 210 MHz.
   Every run uses lane clocks near 366.7 MHz, and nothing tests a slower
   one.
@@ -953,6 +948,132 @@ Known weaknesses and misses of release 2.1
   alignment on that marker row, so the loop bound check failed on the
   design with the fix (276 cycles for 27 groups). That stop needs a check
   of its own in the testbench, with the model's counter values.
+
+Release 2.2
+-----------
+
+Release 2.2 mends the lane receiver's erased rows (*Eggshell-CPR plan*,
+section Release 2.2). A block that goes missing while entries are owed
+still counts in the gap, and its erased row is written ahead once nothing
+is owed, or is owed before the next row block in the queue
+(*Eggshell-CPR interface*, section Full buffer). Its model, cases and
+testbench are release 2.1's with ``erased_model.patch`` and
+``erased_bench.patch``, applied after the RTL's ``erased_rtl.patch``.
+
+Model
+~~~~~
+
+- ``LaneReceiver`` counts every missing block in g and gives a row block a
+  slip entry only for m > g. Erased rows are written ahead one a line, in
+  the lines with no owed entry to write, no row block and room.
+- A queued block carries up to three slip entries and then up to eight
+  erased rows owed before it. A row block with 1 <= m <= g that finds
+  fewer than m erased rows written ahead writes the next one in its own
+  line when nothing is owed and waits in the queue behind the rest, or
+  joins the queue with all m when entries are owed. A data block that is
+  left out takes the erased rows owed before it out with it.
+
+Cases
+~~~~~
+
+``errors`` gains one marker row, 45056, the first a marker period after
+the last check at which no lane has an idle among the rows used. Every
+lane carries a fault there, and the check reads ERASED_COUNT_0 to
+ERASED_COUNT_3 as well as the counters of release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Row before the marker row
+     - Rows missing after it
+     - SLIP_COUNT
+     - ERASED_COUNT
+   * - 0
+     - row count hit
+     - 1, a block error
+     - +2
+     - +2
+   * - 1
+     - lost, a good idle in its place
+     - 1, ``lane1_rx_valid`` low
+     - +1
+     - +2
+   * - 2
+     - row count hit
+     - 3, ``lane2_rx_valid`` low
+     - +2
+     - +4
+   * - 3
+     - lost, a good idle in its place
+     - 2, block errors
+     - +1
+     - +3
+
+REALIGN_COUNT and MARKER_COUNT each advance by one, and a group with the
+start flag must come within 80 lines of the marker row. On lanes 2 and 3
+the gap outlasts the owed entries, so some of its erased rows are written
+ahead and the rest are owed. ``errors`` now runs to row 45356 (46,226
+lines).
+
+Testbench
+~~~~~~~~~
+
+Counter reads in traffic name ERASED_COUNT_k in their messages and give
+their own fault text. The checks themselves are release 2.1's.
+
+Unit tests
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Test
+     - Checks
+   * - ``test_lane_receiver_erased_row_behind_marker_hit``,
+       ``..._hit_valid_low``, ``..._behind_lost_marker_row``,
+       ``..._behind_lost_marker_row_error``
+     - a row count hit or a lost row before marker row 0 and one missing
+       block after it, as a block error or with ``rx_valid`` low: (slip
+       entry, erased hit block,) slip entry, marker, erased row, erased
+       row 2, data, with row counts 0 to 3 and no other slip entry
+   * - ``test_lane_receiver_partly_owed_gap``
+     - two missing blocks after the marker, of which one or both come
+       while entries are owed: three erased rows before the data
+   * - ``test_lane_receiver_erased_rows_after_slip_in_queue``
+     - a constructed stream in which a queued marker carries a slip entry
+       and then an erased row, in that order
+   * - ``test_lane_receiver_full_buffer``
+     - (changed) with room for two of three erased rows, row 31 now finds
+       no room for itself and its erased rows and is lost, so the entries
+       are a slip entry, row 33 as data with row 32's history (row 32 is
+       left out) and a second slip entry
+
+The six new tests and the changed one fail on release 2.1's model, and
+all 24 pass on release 2.2's. No link stream with room in the buffer was
+found that queues a block with both slip entries and erased rows before
+it, which is why the last new test uses a constructed stream.
+
+Seen to fail without the mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same model, cases and testbench were run on release 2.1's RTL
+(without ``erased_rtl.patch``), ``signoff run`` with ``--only
+design,bench``. The testbench failed ``errors`` and passed the other
+eleven runs:
+
+.. code-block:: text
+
+   no group with the start flag within 80 lines of the marker row at line 45904, so output did not resume at that marker row
+   SLIP_COUNT_0 read 13 at line 45965, the model gives 12 (a step of 3 since line 45599, the model's 2)
+   ERASED_COUNT_0 read 20 at line 46029, the model gives 22 (a step of 0 since line 45663, the model's 2)
+   REALIGN_COUNT read 7 at line 46093, the model gives 6 (a step of 2 since line 45727, the model's 1)
+   output stopped after 101336 of 102233 groups
+
+Every lane failed its SLIP_COUNT and ERASED_COUNT reads. MARKER_COUNT
+stepped by one either way, since release 2.1 aligned on the marker row
+and lost the alignment at the next row. With the mend every run passes.
 
 Known weaknesses and misses
 ---------------------------

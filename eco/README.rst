@@ -38,14 +38,16 @@ database (``eco.mk``), routing, fill, the final database, the views and the
 project's own checks. Its sign-off configuration is
 ``signoff/eggshell_cpr_eco.toml``.
 
-Fixes of release 2.1
---------------------
+Fixes of releases 2.1 and 2.2
+-----------------------------
 
 Release 2.1 fixes two faults at the lane front end (*Eggshell-CPR plan*,
-section Release 2.1) and is laid out anew from synthesis, so its patches go
-onto a copy that holds the ECO's patches too. ``make fix-source`` applies
-all six to a copy in ``build/fix`` and generates that copy's cases from its
-model, and ``make COMPACT=1`` builds release 2.1 from it:
+section Release 2.1), and release 2.2 mends the lane receiver's erased rows
+for blocks missing while entries are owed (section Release 2.2). Both are
+laid out anew from synthesis, so their patches go onto a copy that holds
+the ECO's patches too. ``make fix-source`` applies all nine to a copy in
+``build/fix`` and generates that copy's cases from its model, and ``make
+COMPACT=1`` builds release 2.2 from it:
 
 .. list-table::
    :header-rows: 1
@@ -67,4 +69,16 @@ model, and ``make COMPACT=1`` builds release 2.1 from it:
      - the block testbench reads the cases of the copy it stands in, fails
        on any group between a core reset and the next marker row, and
        checks counter reads in traffic and the restart at a marker row
+   * - ``erased_rtl.patch``
+     - ``cpr_lane_rx``: a missing block counts in the gap while entries
+       are owed, its erased row is written ahead once nothing is owed, and
+       each queued block carries the erased rows owed before it
+   * - ``erased_model.patch``
+     - the same in the reference model's lane receiver, its unit tests,
+       ERASED_COUNT reads in the case generator, and a marker row in
+       ``errors`` with blocks missing behind it on every lane
+   * - ``erased_bench.patch``
+     - the block testbench names ERASED_COUNT_k in its counter reads
 
+Release 2.1 took the first six patches alone, and is rebuilt from commit
+fb65819.

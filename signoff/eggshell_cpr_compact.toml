@@ -1,4 +1,4 @@
-# Sign-off configuration of release 2.1 of eggshell_cpr: the compact derivative with the lane front end's
+# Sign-off configuration of release 2.2 of eggshell_cpr: the compact derivative with the lane front end's
 # fixes, a new layout from synthesis in a die of at most 16,085 um2
 include = "signoff/eggshell_cpr_compact.limits.toml"
 design = "build/fix/design.json"
