@@ -1181,8 +1181,9 @@ What releases 1.2 to 1.5 learned
   in shift came out 21 ps above that estimate (41.6 against 62.9 ps at
   SS), more than the 17 ps left under 80 ps, and release 1.4's leaf
   resizing moves ``core_clk`` after the choice. The spread in shift is
-  therefore measured at SS and FF on the final database, and above 70 ps
-  the chains are chosen again on the routed database.
+  therefore measured at SS and FF on the final database. The estimates
+  err most on a long wire, so from release 2.2 on the derivative keeps
+  every wire of a chain to 50 um (section Release 2.2).
 * Release 1.4's threshold choice by slack, smaller clock leaf buffers and
   hold-cell economy run in the derivative's flow after its routed repair
   and before fill, with release 1.4's scripts and settings, so that the
@@ -1223,4 +1224,16 @@ rest, or joins the queue with all of them when entries are owed
 4-bit count of the erased rows owed before its block, 32 flops in all.
 A slip entry is now written only where the row-count rules give one or
 where the buffer has no room.
+
+The first layout of release 2.2 chose a ``scan_clk`` feed of one buffer for
+lane 0, at the end of a 181 um wire from the root. Placement estimates put
+that lane's registers at 290 to 314 ps at SS, inside the core's window,
+but routed they arrived at 213 to 238 ps, 77 ps earlier, against 13 to 40
+ps for the other lanes' chains of four and five buffers, and the spread in
+shift came to 120.8 ps against 80. The estimates' curve for lane 0 was flat
+from one to four buffers, so a small error picked the shortest. The clock
+tree stage now gives each chain at least as many buffers as keep every
+wire to 50 um (``scan_feed_span``, set for the derivative alone), which
+gives lane 0 four: routed, the spread came to 64.7 ps at SS and 34.5 ps
+at FF.
 

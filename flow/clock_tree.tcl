@@ -519,9 +519,24 @@ foreach length [list 0 $trial] {
     dict set results $gate $length [dict get $windows $gate]
   }
 }
-proc best_length {measured} {
+# Shortest chain of a lane with no wire longer than scan_feed_span. The buffers of a chain of n stand
+# n equal steps apart on the way from the root, the last one at the gate.
+proc shortest_feed {gate} {
+  global root_x root_y scan_feed_span
+  if {$scan_feed_span <= 0} {
+    return 0
+  }
+  lassign [[odb::dbBlock_findInst [ord::get_db_block] $gate] getLocation] gate_x gate_y
+  set distance [expr {(abs($gate_x - $root_x) + abs($gate_y - $root_y)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  return [expr {int(ceil($distance / $scan_feed_span))}]
+}
+proc best_length {gate measured} {
   set best ""
+  set shortest [shortest_feed $gate]
   dict for {length window} $measured {
+    if {$length < $shortest} {
+      continue
+    }
     set score [joint_spread $window]
     if {$best eq "" || [better $score $best_score]} {
       set best $length
@@ -533,7 +548,7 @@ proc best_length {measured} {
 set next [dict create]
 foreach gate $lane_gates {
   set best ""
-  for {set length 0} {$length <= $scan_feed_longest} {incr length} {
+  for {set length [shortest_feed $gate]} {$length <= $scan_feed_longest} {incr length} {
     set window {}
     foreach w0 [dict get $results $gate 0] w1 [dict get $results $gate $trial] {
       set stage [expr {([lindex $w1 0] + [lindex $w1 1] - [lindex $w0 0] - [lindex $w0 1]) / 2.0 / $trial}]
@@ -553,7 +568,7 @@ for {set round 0} {[dict size $next] > 0} {incr round} {
   }
   set lengths [dict create]
   foreach gate $lane_gates {
-    dict set lengths $gate [expr {[dict exists $next $gate] ? [dict get $next $gate] : [best_length [dict get $results $gate]]}]
+    dict set lengths $gate [expr {[dict exists $next $gate] ? [dict get $next $gate] : [best_length $gate [dict get $results $gate]]}]
   }
   set windows [measure_lanes $lengths]
   dict for {gate length} $lengths {
@@ -561,9 +576,9 @@ for {set round 0} {[dict size $next] > 0} {incr round} {
   }
   set next [dict create]
   foreach gate $lane_gates {
-    set best [best_length [dict get $results $gate]]
+    set best [best_length $gate [dict get $results $gate]]
     foreach length [list [expr {$best - 1}] [expr {$best + 1}]] {
-      if {$length >= 0 && $length <= $scan_feed_longest && ![dict exists $results $gate $length]} {
+      if {$length >= [shortest_feed $gate] && $length <= $scan_feed_longest && ![dict exists $results $gate $length]} {
         dict set next $gate $length
         break
       }
@@ -572,7 +587,7 @@ for {set round 0} {[dict size $next] > 0} {incr round} {
 }
 set chosen [dict create]
 foreach gate $lane_gates {
-  dict set chosen $gate [best_length [dict get $results $gate]]
+  dict set chosen $gate [best_length $gate [dict get $results $gate]]
 }
 set windows [measure_lanes $chosen]
 set scan_feeds {}

@@ -68,9 +68,11 @@ set clock_skew_target 50
 set memory_arrival_window 10
 set memory_feed_buffer BUFx16f_ASAP7_75t_L
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
-# scan_clk feeds of the lane switches: buffer of the delay chains, and the longest chain tried
+# scan_clk feeds of the lane switches: buffer of the delay chains, the longest chain tried, and the
+# longest wire between two of its buffers (um, 0 for no limit)
 set scan_feed_buffer BUFx4_ASAP7_75t_L
 set scan_feed_longest 24
+set scan_feed_span 0
 
 # timing repair, ps
 # Routed and extracted, the worst hold at FF comes out about 1.5 ps under the margin (8.5 ps at a margin
