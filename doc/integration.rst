@@ -13,8 +13,8 @@ here holds for it too unless that section says otherwise. Release 1.3.1
 adds tests only, so its layout and views are release 1.3's. Releases 1.4
 (power recovered in the layout) and 1.5 (a metal-only change of the supply
 grid) keep the ports, pins, outline and abstract; the supply current,
-static drop and clock insertion below are release 1.5's. Releases 2.0 and
-2.1, a compact derivative in a smaller die, have a section of their own at
+static drop and clock insertion below are release 1.5's. Releases 2.0 to
+2.2, a compact derivative in a smaller die, have a section of their own at
 the end.
 A clean rebuild of a later commit gives the same layout as long
 as the RTL, constraints and flow scripts are unchanged, and the release
@@ -344,22 +344,24 @@ Its timing models differ from release 1.2's by a fraction of a ps on the
 port arcs, and a chip that takes release 1.3 should read the views in
 ``views/eco/`` and the rest of the hand-off from ``build/eggshell_cpr_eco/views``.
 
-Compact derivative (releases 2.0 and 2.1)
------------------------------------------
+Compact derivative (releases 2.0 to 2.2)
+----------------------------------------
 
 Release 2.0 is the same block in a smaller die: the function, ports,
 interfaces, clocks, resets, control stream and test are release 1.3.1's,
 and what the sections above say of them holds. The outline, the pins, the
 supply straps, the currents, the drop, the clock insertion and the views
 are its own. Release 2.1 is release 2.0 with the lane front end's two
-fixes (*Eggshell-CPR interface*, sections Full buffer and Resets), laid out
-anew in the same outline: its abstract is release 2.0's byte for byte, so
-the outline, pins and straps below hold for both, and its timing models,
-currents, drop and insertion are its own. A chip that takes release 2.0
-takes release 2.1 by reading its new timing models and hand-off
-constraints. The figures below come from release 2.1's layout, built from
-80adc5a, and the whole sign-off of ``signoff/eggshell_cpr_compact.toml`` on
-it (run record *Lane front-end fixes*).
+fixes (*Eggshell-CPR interface*, sections Full buffer and Resets), and
+release 2.2 mends the lane receiver's erased rows (section Full buffer).
+Each is laid out anew in the same outline, and its abstract is release
+2.0's byte for byte, so the outline, pins and straps below hold for all
+three, while the timing models, currents, drop and insertion are each
+release's own. A chip that takes release 2.0 or 2.1 takes release 2.2 by
+reading its new timing models and hand-off constraints. The figures below
+come from release 2.2's layout, built from 16b3e41, and the whole sign-off
+of ``signoff/eggshell_cpr_compact.toml`` on it (run record *Erased rows
+while entries are owed*).
 
 The die is 101.952 x 157.680 um (16,075.8 um2), with the core inset by
 1.728 um on the west and east edges and 1.080 um on the south and north
@@ -419,7 +421,7 @@ abut side by side in the same orientation with their reserved tracks on
 the chip's grid, where releases 1.0 to 1.5 needed a gap of 0.120 um.
 
 On the sustained workload at the typical corner the derivative draws
-108.70 mW, 72.44 mW of it in the memories, 155.3 mA into ``VDD`` and the
+108.75 mW, 72.44 mW of it in the memories, 155.4 mA into ``VDD`` and the
 same out of ``VSS``. The ir check's currents give each M9 strap, in mA
 (``python3 scripts/strap_currents.py --signoff build/signoff/eggshell_cpr_compact``):
 
@@ -440,14 +442,14 @@ same out of ``VSS``. The ir check's currents give each M9 strap, in mA
    * - current
      - 24.6
      - 16.4
-     - 10.6
-     - 22.7
-     - 8.9
-     - 8.0
-     - 8.5
-     - 14.8
-     - 30.7
-     - 10.0
+     - 10.5
+     - 22.8
+     - 8.8
+     - 7.7
+     - 8.6
+     - 15.0
+     - 30.8
+     - 10.1
 
 .. list-table::
    :header-rows: 1
@@ -463,20 +465,20 @@ same out of ``VSS``. The ir check's currents give each M9 strap, in mA
      - 83.728
      - 94.528
    * - current
-     - 35.7
+     - 35.8
      - 9.0
      - 19.9
      - 14.5
-     - 8.3
+     - 8.0
      - 7.8
-     - 9.8
-     - 25.5
-     - 24.6
+     - 10.0
+     - 25.6
+     - 24.8
 
 The VDD strap at 89.128 um, over the seam of the two symbol delay columns,
-carries 30.7 mA, and VSS's strap at 8.128 um, beside the lane memories,
-35.7 mA. With both nets fed at their M9 straps the static drop inside the
-block is at most 9.84 mV, 1.41% of the supply (``VSS``; ``VDD`` 8.88 mV,
+carries 30.8 mA, and VSS's strap at 8.128 um, beside the lane memories,
+35.8 mA. With both nets fed at their M9 straps the static drop inside the
+block is at most 9.84 mV, 1.41% of the supply (``VSS``; ``VDD`` 8.89 mV,
 1.27%), within the block's 2.0%, which leaves the chip's grid its 1.0%
 (7.0 mV) as for release 1.5.
 
@@ -491,28 +493,27 @@ the 5% derate):
      - SS, first and last (ps)
      - FF, first and last (ps)
    * - ``core_clk``
-     - 274.1 to 328.6
-     - 157.2 to 188.2
+     - 275.3 to 327.8
+     - 156.9 to 183.7
    * - ``lane0_rclk``
-     - 141.1 to 166.0
-     - 79.7 to 95.3
+     - 142.2 to 166.8
+     - 80.0 to 95.7
    * - ``lane1_rclk``
-     - 141.0 to 165.8
-     - 79.4 to 95.1
+     - 141.4 to 165.9
+     - 79.6 to 95.0
    * - ``lane2_rclk``
-     - 145.0 to 165.5
-     - 82.5 to 94.8
+     - 144.4 to 165.4
+     - 82.2 to 95.0
    * - ``lane3_rclk``
-     - 144.9 to 167.0
-     - 82.4 to 96.2
+     - 145.9 to 168.1
+     - 83.9 to 97.6
    * - ``scan_clk``, shift
-     - 265.4 to 326.2
-     - 157.4 to 188.0
+     - 265.6 to 330.3
+     - 156.7 to 191.2
 
-The first sink of ``core_clk`` is a memory of the corrector update; the
-registers alone span 34.8 ps at SS (sign-off's ``clocks``).
+The first sink of ``core_clk`` is a memory of the symbol delay.
 
-To take release 2.0 or 2.1 in place of release 1.5, the chip must:
+To take release 2.0, 2.1 or 2.2 in place of release 1.5, the chip must:
 
 - give each instance the new, smaller slot and read the new abstract
   (``views/compact/eggshell_cpr.lef``);

@@ -1,5 +1,141 @@
-Eggshell-CPR release 2.1
+Eggshell-CPR release 2.2
 ========================
+
+Release 2.2 hands over the compact derivative of ``eggshell_cpr``, the
+IQ-correcting carrier phase recovery block of the 60 GHz backhaul
+receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
+and 14 SRAM macros, with the lane receiver's erased rows mended. It is a
+new layout from a synthesis of the mended RTL in release 2.0's outline
+(101.952 x 157.680 um, 16,075.8 um2) with release 2.0's settings, so its
+pins, supply straps and abstract are release 2.0's byte for byte and its
+timing models are its own. Release 2.2 is the commit that records its
+release run, in *Release runs* in ``runs/``.
+
+Changes from release 2.1
+------------------------
+
+- A block that went missing while the lane receiver's write slot was
+  taken by an owed entry wrote no erased row, so the next good row block
+  took a slip entry and was left out. After a count jump at a marker row
+  one lost block cost up to a marker period of output (897 groups in 300
+  rows). Every missing block now counts in the gap, its erased row is
+  written ahead once nothing is owed, and a queued block carries the
+  erased rows owed before it, so a slip entry is written only where the
+  row-count rules give one or where the buffer has no room
+  (*Eggshell-CPR interface*, section Full buffer).
+- The mend and its tests are three more patches in ``eco/`` on the same
+  copy (``make fix-source``, ``build/fix``). The model, ``errors`` (a
+  marker row with a fault on every lane and ERASED_COUNT reads) and the
+  testbench's messages gain the tests, seen to fail on release 2.1's RTL
+  (*Eggshell-CPR verification*, section Release 2.2).
+- The clock tree stage keeps every wire of a ``scan_clk`` feed chain to
+  50 um in the derivative, because a chain of one buffer on a 181 um wire
+  left lane 0 120.8 ps ahead of the core in shift in the first layout.
+- ``make signoff`` and CI build and check release 2.2 alone. Release 2.1
+  is rebuilt at commit fb65819.
+
+The queue's erased-row counts add 32 registers, and the fresh synthesis
+has 49,884 cells against release 2.1's 49,369; the cells after scan swap
+and the memories start at 62.6% of the core, against 62.3%.
+
+Figures
+-------
+
+From the whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
+``--record`` on the layout built from 16b3e41, and the own checks and
+read-back of the views on the same build (run record *Erased rows while
+entries are owed*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.1
+   * - starting and routed utilization
+     - 62.6%, 66.0%
+     - 62.3%, 65.7%
+   * - setup at SS, func
+     - +9.1 ps
+     - +9.4 ps
+   * - hold, both modes at FF
+     - +10.1 ps
+     - +9.0 ps
+   * - ``core_clk`` insertion and skew at SS, with the memories (own check)
+     - 327.8 ps, 52.5 ps
+     - 328.6 ps, 54.5 ps
+   * - ``scan_clk`` skew in shift, SS and FF
+     - 64.7 ps, 34.5 ps
+     - 60.8 ps, 30.6 ps
+   * - power, block and logic (typical corner, sustained workload)
+     - 108.75 mW, 36.31 mW
+     - 108.70 mW, 36.26 mW
+   * - static drop, worse net
+     - 1.41% (9.84 mV, VSS)
+     - 1.41% (9.84 mV, VSS)
+   * - signal wire, vias
+     - 243,698 um, 486,075
+     - 239,741 um, 483,002
+
+Views
+-----
+
+``make COMPACT=1 views`` builds every view of release 2.2 into
+``build/eggshell_cpr_compact/views``. The abstract,
+``views/compact/eggshell_cpr.lef``, is release 2.0's byte for byte, so the
+chip's floorplan, pins and grid connections stay as for releases 2.0 and
+2.1. The timing models at SS and FF are new and committed in
+``views/compact/``, and sign-off's ``rebuilt`` check proves both equal to
+a rebuild. The views' read-back (``make COMPACT=1 views-check``) passed.
+*Integration notes*, section Compact derivative, gives the currents, drop
+and insertion of release 2.2.
+
+Sign-off
+--------
+
+The whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
+``--record`` on the layout built from 16b3e41 passed 28 checks, among them
+``bench``, ``coverage`` (98.6% of lines, 96.4% of branches), ``mutants``
+(26 of 30, control 17 of 20), ``gatesim``, ``equiv``, ``rtl``, ``slack``,
+``clocks``, ``ir``, ``drc``, ``lvs`` and ``goals``, and failed ``rebuilt``
+on release 2.1's committed timing models. With release 2.2's models
+committed, ``rebuilt`` passed on the same build. Every own check and the
+read-back of the views passed.
+
+Acceptance
+----------
+
+``make COMPACT=1 check-gray`` gives 205.8 ps of delay and 29.6 ps of skew
+at SS, 97.1 ps and 14.1 ps at FF, against 800 ps and 300 ps. The
+sign-off's ``gatesim`` ran every bench run, ``skew_ppm`` with 8 blocks of
+lane skew and +/-200 ppm among them, on the synthesized and the final
+netlist, and all passed.
+
+Open items and weaknesses
+-------------------------
+
+- The derivative starts at 62.6% utilization, where the specification asks
+  for 52%, because the die goal sets the outline.
+- Seven mutants survive in the lane receiver and the reset control, each
+  needing a full buffer or a reset that meets traffic in flight that no
+  bench run makes (*Eggshell-CPR verification*, section Release 2.1).
+- No bench run queues a block with both slip entries and erased rows
+  before it; only a unit test of the model with a constructed stream does.
+- The bench's short core resets do not show the groups that release 2.0's
+  read sides sent twice, which depend on the reset's phase.
+- The read hold covers lane clocks down to about 210 MHz; nothing tests a
+  slower lane clock.
+- ``rtl`` proves 7,637 of 9,593 registers' next states equal to the RTL
+  and rests the rest on 64 random runs of 20,000 cycles, with no
+  difference, rather than a proof, as in releases 2.0 and 2.1.
+- The drop is static and at the typical corner; dynamic drop, current
+  density and the memories' own grids were not checked. The deck drew 36
+  of the die's 176 windows.
+- Releases 1.2 to 2.0 keep the two faults that release 2.1 fixed, and
+  releases 1.2 to 2.1 keep the fault that release 2.2 mends.
+
+Release 2.1
+-----------
 
 Release 2.1 hands over the compact derivative of ``eggshell_cpr``, the
 IQ-correcting carrier phase recovery block of the 60 GHz backhaul
@@ -14,7 +150,7 @@ DEF byte for byte and passed the release bars, 30 checks, with every own
 check and read-back passing (*Release runs* in ``runs/``).
 
 Changes from release 2.0
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A core reset of the minimum length, eight ``core_clk`` cycles, let each
   elastic buffer's read side leave reset before its write side had entered
@@ -49,7 +185,7 @@ The receiver's queue adds 289 registers, and the fresh synthesis has
 the memories start at 62.3% of the core, against 61.0%.
 
 Figures
--------
+~~~~~~~
 
 From the whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
 ``--record`` on the layout built from 80adc5a, and ``make COMPACT=1
@@ -87,7 +223,7 @@ own-checks`` on the same build (run record *Lane front-end fixes*):
      - 236,955 um, 467,486
 
 Views
------
+~~~~~
 
 ``make COMPACT=1 views`` builds every view of release 2.1 into
 ``build/eggshell_cpr_compact/views``. The abstract, ``views/compact/eggshell_cpr.lef``,
@@ -101,7 +237,7 @@ sign-off's slack within 0.1 ps, and the models' port arcs came within
 gives the currents, drop and insertion of release 2.1.
 
 Sign-off
---------
+~~~~~~~~
 
 The whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
 ``--record`` ended in SIGNOFF PASS, 29 checks passed, among them
@@ -111,7 +247,7 @@ The whole sign-off of ``signoff/eggshell_cpr_compact.toml`` with
 check passed on that layout.
 
 Acceptance
-----------
+~~~~~~~~~~
 
 ``make COMPACT=1 check-gray`` gives 197.3 ps of delay and 30.5 ps of skew
 at SS, 93.3 ps and 14.1 ps at FF, against 800 ps and 300 ps. The
@@ -120,7 +256,7 @@ lane skew and +/-200 ppm among them, on the synthesized and the final
 netlist, from three random starts and from all ones, and all passed.
 
 Open items and weaknesses
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The derivative starts at 62.3% utilization, where the specification asks
   for 52%, because the die goal sets the outline.
@@ -131,9 +267,6 @@ Open items and weaknesses
   fault but not the groups sent twice, which depend on the reset's phase.
 - The read hold covers lane clocks down to about 210 MHz; nothing tests a
   slower lane clock.
-- An erased row is written ahead for a missing block only while no
-  earlier entry is owed, so a single lost row in the few rows after a
-  count jump can still end in a slip entry and a realignment.
 - ``core_clk`` skew with the memories' clock pins is 54.5 ps at SS, the
   earliest being a corrector update memory at 274.1 ps.
 - ``rtl`` proves 7,606 of 9,561 registers' next states equal to the RTL
@@ -142,7 +275,8 @@ Open items and weaknesses
 - The drop is static and at the typical corner; dynamic drop, current
   density and the memories' own grids were not checked. The deck drew 36
   of the die's 176 windows.
-- Releases 1.2 to 2.0 keep both faults.
+- Releases 1.2 to 2.0 keep both faults, and release 2.1 keeps the fault
+  that release 2.2 mends.
 
 Release 2.0
 -----------

@@ -883,8 +883,8 @@ front-end fixes*):
    * - mutants, control
      - 17 of 20 caught (85%, bar 70%), 1 proved equivalent
 
-Known weaknesses and misses of release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Known weaknesses and misses of releases 2.1 and 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The testbench's short core resets showed the stray slip entries of the
   fault but never the groups that the read side re-sends, because its
@@ -905,8 +905,10 @@ Known weaknesses and misses of release 2.1
   an owed entry is written) and the earlier rule (left out only when the
   queue is full) differ on that check in the model's unit tests, but no
   RTL with the earlier rule was run against these cases.
-- Seven mutants survive, all in ``cpr_lane_rx`` or in the read side's
-  reset status:
+- Seven mutants survive in the whole sign-off of release 2.2 (16b3e41),
+  all in ``cpr_lane_rx`` or in the read side's reset status. Release 2.1's
+  run drew the same faults in the queue and the synchronizers under
+  other numbers (20, 28 and 103 for 21, 29 and 102):
 
   .. list-table::
      :header-rows: 1
@@ -921,13 +923,13 @@ Known weaknesses and misses of release 2.1
      * - 15
        - the ninth missing block writes its slip entry while busy or full
        - nine missing blocks while entries are owed or the buffer is full
-     * - 20
+     * - 21
        - the second queued block loses two of its owed slip entries
        - two or more slip entries owed before the second queued block
-     * - 28
+     * - 29
        - two owed slip entries become three when a block is lost
        - a lost block while two slip entries are owed
-     * - 103
+     * - 102
        - the first flop of a read-status synchronizer not reset
        - a reset that meets a change of the other domain's state
      * - 106
@@ -1074,6 +1076,11 @@ eleven runs:
 Every lane failed its SLIP_COUNT and ERASED_COUNT reads. MARKER_COUNT
 stepped by one either way, since release 2.1 aligned on the marker row
 and lost the alignment at the next row. With the mend every run passes.
+The whole sign-off of release 2.2's layout, built from 16b3e41, gave
+``bench`` 20 of 20 items, ``coverage`` 98.6% of lines (1,013 of 1,027) and
+96.4% of branches (319 of 331), and ``mutants`` 26 of 30 (2 more proved
+equivalent) and control 17 of 20. The known weaknesses of release 2.2 are
+listed with release 2.1's above.
 
 Known weaknesses and misses
 ---------------------------

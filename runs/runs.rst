@@ -13,8 +13,9 @@ on the layout of a6bb032, and release 1.4's from a ``--record`` run of
 ``signoff/eggshell_cpr_power.toml`` on the layout built from 3e61f7e, and release 1.5's from a ``--record`` run of
 ``signoff/eggshell_cpr_grid.toml`` on the layout built from f1e757f, and the
 compact derivative's from a ``--record`` run of
-``signoff/eggshell_cpr_compact.toml`` on release 2.1's layout, built from
-80adc5a (release 2.0's, from 53ba0e3, were written over). Overflow is the global router's, and DRC is the router's
+``signoff/eggshell_cpr_compact.toml`` on release 2.2's layout, built from
+16b3e41 (release 2.0's, from 53ba0e3, and 2.1's, from 80adc5a, were written
+over). Overflow is the global router's, and DRC is the router's
 marker count.
 
 .. list-table::
@@ -470,3 +471,23 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 54,627
      - 8,380.8
+   * - release 2.2, run 1: the mended receiver (*Erased rows while entries are owed*)
+     - working tree before 1e24b2a, then 1e24b2a
+     - GDS and views; sign-off failed ``rebuilt`` alone (and ``mutants`` on release 2.1's cases); own clock check failed, ``scan_clk`` 120.8 ps in shift
+     - +8.2
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,207
+     - 8,439.5
+   * - release 2.2, run 2: ``scan_clk`` feed wires kept to 50 um, whole sign-off with ``--record`` (*Erased rows while entries are owed*)
+     - 16b3e41
+     - GDS and views, DEF md5 25cc4e39; sign-off 28 passed, failed ``rebuilt`` on release 2.1's committed models, which passed once the new ones were committed; own checks and read-back passed
+     - +9.1
+     - 0
+     - +10.1
+     - 0
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,063
+     - 8,418.4

@@ -24,19 +24,19 @@ eggshell_cpr_compact,bench_symbols_per_cycle,3.926
 eggshell_cpr_compact,bench_symbols_per_valid_cycle,4
 eggshell_cpr_compact,bench_traffic_end_ns,9352
 eggshell_cpr_compact,bench_traffic_start_ns,219
-eggshell_cpr_compact,cell_area_um2,8380.79
+eggshell_cpr_compact,cell_area_um2,8418.39
 eggshell_cpr_compact,core_area_um2,15318.1
 eggshell_cpr_compact,die_area_um2,16075.8
-eggshell_cpr_compact,excepted_endpoints,4244
+eggshell_cpr_compact,excepted_endpoints,4308
 eggshell_cpr_compact,exceptions,20
-eggshell_cpr_compact,hold_slack_ns,0.009027
+eggshell_cpr_compact,hold_slack_ns,0.010065
 eggshell_cpr_compact,max_delays_ns,0.8
 eggshell_cpr_compact,period_ns,0.909
-eggshell_cpr_compact,power_mw,108.701
-eggshell_cpr_compact,setup_slack_ns,0.009372
-eggshell_cpr_compact,synth_cells,49369
-eggshell_cpr_compact,timed_endpoints,39312
-eggshell_cpr_compact,wire_length_um,239741
+eggshell_cpr_compact,power_mw,108.753
+eggshell_cpr_compact,setup_slack_ns,0.009058
+eggshell_cpr_compact,synth_cells,49884
+eggshell_cpr_compact,timed_endpoints,39440
+eggshell_cpr_compact,wire_length_um,243698
 eggshell_cpr_eco,bench_cycles,10176
 eggshell_cpr_eco,bench_max_loop_cycles,31
 eggshell_cpr_eco,bench_symbols_per_cycle,3.926
