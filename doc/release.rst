@@ -8,8 +8,10 @@ and 14 SRAM macros, with the lane receiver's erased rows mended. It is a
 new layout from a synthesis of the mended RTL in release 2.0's outline
 (101.952 x 157.680 um, 16,075.8 um2) with release 2.0's settings, so its
 pins, supply straps and abstract are release 2.0's byte for byte and its
-timing models are its own. Release 2.2 is the commit that records its
-release run, in *Release runs* in ``runs/``.
+timing models are its own. Release 2.2 is commit 4041502; on a clean
+checkout of it ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the routed
+DEF byte for byte and passed the release bars, 30 checks, with every own
+check and read-back passing (*Release runs* in ``runs/``).
 
 Changes from release 2.1
 ------------------------

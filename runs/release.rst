@@ -1,6 +1,29 @@
 Release runs
 ============
 
+Release 2.2
+-----------
+
+Release 2.2 is commit 4041502, whose record this section completes. A
+clean clone of 4041502, with an empty HOME, ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 28 min 36 s, which made the mended sources,
+rebuilt release 2.2's layout to GDS and views, and ran its sign-off with
+``--release`` and the own checks and read-back of the views after it. The
+routed DEF was the recorded one byte for byte (md5 25cc4e39), the
+committed timing models equalled the rebuilt ones (``rebuilt`` 3 of 3),
+the ``record`` check passed 21 of 21 figures, and the command exited 0:
+
+.. code-block:: text
+
+    SIGNOFF PASS eggshell_cpr_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    check-gray PASS SS: 8 buses, worst delay 205.8 ps, worst skew 29.6 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    check-clocks PASS SS shift: 1 of 1 clocks measured, worst insertion 330.3 ps, worst skew 64.7 ps, 0 failures, on 6_final with parasitics from 6_final_slow.spef
+    own checks passed
+    views check passed
+
+``make signoff`` no longer runs releases 1.2 to 2.1, so their verdicts
+here are those of the runs below. Release 2.1 is rebuilt at fb65819.
+
 Release 2.1
 -----------
 

@@ -491,3 +491,13 @@ marker count.
      - 0 router markers, 0 deck markers beyond a stock block's
      - 55,063
      - 8,418.4
+   * - release 2.2 run, clean checkout of 4041502 (*Release runs*)
+     - 4041502
+     - GDS and views byte for byte (DEF md5 25cc4e39), release bars PASS (30 passed, record 21 of 21), own checks and read-back passed
+     - +9.1
+     - 0
+     - +10.1
+     - 0
+     - 0 router markers, 0 deck markers beyond a stock block's
+     - 55,063
+     - 8,418.4

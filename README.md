@@ -126,8 +126,11 @@ the die (16,076 um2), the drop (1.41%) and the throughput as goals, passed
 because release 2.1's timing models were still committed; with release
 2.2's models committed, `rebuilt` passed on the same build. Every own
 check and the views' read-back passed on that build (run record *Erased
-rows while entries are owed*). The release run on a clean checkout of the
-release commit is in *Release runs* in `runs/`.
+rows while entries are owed*). On a clean checkout of the release commit
+4041502 with an empty HOME, `make signoff SIGNOFF_FLAGS=--release` rebuilt
+the routed DEF byte for byte and passed the release bars (SIGNOFF PASS, 30
+checks, `record` 21 of 21), with every own check and the views' read-back
+passing (*Release runs* in `runs/`).
 
 `signoff/pending` holds one row, which belongs to release 1.4's own
 configuration: its goal for the logic's power, missed at 36.2 mW against
