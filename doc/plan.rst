@@ -1212,9 +1212,9 @@ Release 2.2
 ~~~~~~~~~~~
 
 Release 2.2 is release 2.1 with one more change to ``cpr_lane_rx``, laid
-out anew from synthesis in the same outline and with the same settings
-(``eco/erased_rtl.patch`` and its model and testbench patches, on the same
-copy in ``build/fix``). A block that goes missing while entries are owed
+out anew from synthesis in the same outline, with the same settings and
+one more for the clock tree (below). The change is ``eco/erased_rtl.patch``
+with its model and testbench patches, on the same copy in ``build/fix``. A block that goes missing while entries are owed
 still counts in the gap g, and its erased row is written ahead in the
 first cycles with nothing owed, no row block and room. A row block that
 finds fewer erased rows written ahead than it has lost, with m <= g,
@@ -1225,15 +1225,11 @@ rest, or joins the queue with all of them when entries are owed
 A slip entry is now written only where the row-count rules give one or
 where the buffer has no room.
 
-The first layout of release 2.2 chose a ``scan_clk`` feed of one buffer for
-lane 0, at the end of a 181 um wire from the root. Placement estimates put
-that lane's registers at 290 to 314 ps at SS, inside the core's window,
-but routed they arrived at 213 to 238 ps, 77 ps earlier, against 13 to 40
-ps for the other lanes' chains of four and five buffers, and the spread in
-shift came to 120.8 ps against 80. The estimates' curve for lane 0 was flat
-from one to four buffers, so a small error picked the shortest. The clock
-tree stage now gives each chain at least as many buffers as keep every
-wire to 50 um (``scan_feed_span``, set for the derivative alone), which
-gives lane 0 four: routed, the spread came to 64.7 ps at SS and 34.5 ps
-at FF.
+The clock tree stage gives each ``scan_clk`` feed chain at least as many
+buffers as keep every wire of it to 50 um (``scan_feed_span``, set for the
+derivative alone), because the placement estimates that choose the chains
+err most on a long wire: a single buffer at the end of lane 0's 181 um
+wire arrived 77 ps earlier routed than estimated (run record *Erased rows
+while entries are owed*). The chains are 4, 4, 5 and 5 buffers long for
+lanes 0 to 3.
 

@@ -6,9 +6,10 @@ IQ-correcting carrier phase recovery block of the 60 GHz backhaul
 receiver, hardened in ASAP7 with ``core_clk`` at 1.1 GHz, four lane clocks
 and 14 SRAM macros, with the lane receiver's erased rows mended. It is a
 new layout from a synthesis of the mended RTL in release 2.0's outline
-(101.952 x 157.680 um, 16,075.8 um2) with release 2.0's settings, so its
-pins, supply straps and abstract are release 2.0's byte for byte and its
-timing models are its own. Release 2.2 is commit 4041502; on a clean
+(101.952 x 157.680 um, 16,075.8 um2) with release 2.0's settings and one
+more for the clock tree, so its pins, supply straps and abstract are
+release 2.0's byte for byte and its timing models are its own. Release 2.2
+is commit 4041502; on a clean
 checkout of it ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the routed
 DEF byte for byte and passed the release bars, 30 checks, with every own
 check and read-back passing (*Release runs* in ``runs/``).
@@ -31,8 +32,9 @@ Changes from release 2.1
   testbench's messages gain the tests, seen to fail on release 2.1's RTL
   (*Eggshell-CPR verification*, section Release 2.2).
 - The clock tree stage keeps every wire of a ``scan_clk`` feed chain to
-  50 um in the derivative, because a chain of one buffer on a 181 um wire
-  left lane 0 120.8 ps ahead of the core in shift in the first layout.
+  50 um in the derivative, since the placement estimates that choose the
+  chains err most on a long wire (run record *Erased rows while entries
+  are owed*).
 - ``make signoff`` and CI build and check release 2.2 alone. Release 2.1
   is rebuilt at commit fb65819.
 

@@ -18,8 +18,9 @@ block and its row count. Release 2.2 mends a third: a block missing while
 the receiver owed an entry wrote no erased row, so one lost block after a
 count jump cost up to a marker period of output (*Eggshell-CPR interface*,
 sections Full buffer and Resets). It is a new layout from a synthesis of
-the mended RTL to GDS in release 2.0's outline, with release 2.0's
-settings, pins, supply straps and abstract.
+the mended RTL to GDS in release 2.0's outline, with release 2.0's pins,
+supply straps and abstract, and its settings but one that keeps the
+`scan_clk` feed wires short.
 The die goal sets the outline, so the derivative starts at 62% utilization
 where the specification asks for 52%: that is the one departure from the
 specification, made for the chip's slot, and every other target holds.
